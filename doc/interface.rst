@@ -494,7 +494,8 @@ Resets
      - 8 core cycles low
      - every valid bit in flight, ``Q``, the pilot state, the slip counters,
        the SRAM write address; stops ``axi_clk``
-     - AXI registers and the AXI handshake state
+     - AXI registers, the AXI handshake state and the core's copies of the
+       configuration
    * - ``s_axi_aresetn`` alone
      - low for 4 rising edges of ``axi_clk``, with ``rst_n`` high
      - the AXI registers and handshake state
