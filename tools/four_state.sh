@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Four-state simulation in Poppy
+set -u
+
+# run and case folder
+cd "$(dirname "$0")/.." || exit 2
+test_name=${1:-reset_both}
+cases=${2:-tests/cases}
+out=build/bench/four_state
+log=$out/$test_name.log
+
+# tools and inputs
+for tool in poppy python3; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "four_state: $tool not found" >&2
+    exit 2
+  fi
+done
+if [ ! -f "$cases/$test_name/stim.hex" ]; then
+  echo "four_state: no case $cases/$test_name" >&2
+  exit 2
+fi
+
+# Take the clock gate cell's model from the unit benches, since the kit ships none for simulation.
+files=$(python3 -c '
+import json
+design = json.load(open("design.json"))
+print(" ".join(design["files"] + design["bench"]["files"] + ["tb/unit/ICGx1_ASAP7_75t_L.sv"]))
+') || exit 2
+for file in $files; do
+  if [ ! -f "$file" ]; then
+    echo "four_state: missing $file" >&2
+    exit 2
+  fi
+done
+
+# compile and run
+mkdir -p "$out"
+echo "four_state: $test_name from $cases in four states, log in $log"
+poppy sim --timescale 1ns/1ps --threads 1 --build-threads 4 --seed 1 --top louvar_cpr_tb $files \
+  "+test=$test_name" "+cases=$cases" +xcheck +period_ns=0.6667 > "$log" 2>&1
+status=$?
+grep -v " symbol " "$log" | grep -E "^$test_name: |^AXI edge " | tail -20
+
+# verdict
+last=$(grep -v '^\s*$' "$log" | grep -Ev '^(- |FIGURE )' | tail -1)
+checked=$(sed -n "s/^$test_name: four-state check of \([0-9]*\) cycles, \([0-9]*\) with unknown control outputs$/\1 \2/p" "$log")
+if [ "$status" -ne 0 ]; then
+  echo "four_state: FAIL, the simulator exited with $status" >&2
+  exit 1
+fi
+if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+  echo "four_state: FAIL, the run ends with '$last'" >&2
+  exit 1
+fi
+if [ -z "$checked" ] || [ "${checked% *}" -eq 0 ] || [ "${checked#* }" -ne 0 ]; then
+  echo "four_state: FAIL, unknown control outputs or no cycle checked ('${checked:-no count}')" >&2
+  exit 1
+fi
+echo "four_state: PASS, ${checked% *} cycles without an unknown control output"
