@@ -1,0 +1,109 @@
+# louvar_cpr settings
+
+TOP := louvar_cpr
+FLOW_DIR := flow/louvar_cpr
+
+RTL_FILES := \
+  rtl/cpr_pkg.sv \
+  rtl/clock_divider.sv \
+  rtl/clock_mux.sv \
+  rtl/sram_2p_64x64.sv \
+  rtl/cpr_sine_table.sv \
+  rtl/cpr_feeder.sv \
+  rtl/cpr_delay_line.sv \
+  rtl/cpr_wrap_register.sv \
+  rtl/cpr_quadrant.sv \
+  rtl/cpr_slip.sv \
+  rtl/cpr_axi.sv \
+  rtl/cpr_config.sv \
+  rtl/cpr_tile.sv \
+  rtl/louvar_cpr.sv
+
+SDC_FUNC := constraints/louvar_cpr.func.sdc
+SDC_SHIFT := constraints/louvar_cpr.shift.sdc
+
+# hardened tile and register files
+# The tile is kept as an instance, timed by the views of its own placed run.
+# TILE_VIEWS may point at other views of the same tile while those are made.
+BLACKBOXES := cpr_tile
+TILE_VIEWS ?= build/cpr_tile/abstract
+SRAM_MASTER := fakeregfile_64x64
+MACRO_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef $(TILE_VIEWS)/cpr_tile.lef
+MACRO_LIBS_SS = $(TILE_VIEWS)/cpr_tile_ss.lib $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+MACRO_LIBS_FF = $(TILE_VIEWS)/cpr_tile_ff.lib $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+
+# synthesis
+SYNTH_EFFORT := medium
+SLVT_SHARE_MAX := 35
+LEAK_PRICE := 0.04
+
+# outline
+# The die follows the tile outline, which floorplan.tcl reads from the tile's
+# LEF, with the strips and columns below around the row of eight tiles. The
+# die figures are what that gives for a 64.8 x 129.6 um tile, and the
+# floorplan stops if the tile's LEF gives another die.
+DIE_WIDTH := 612.576
+DIE_HEIGHT := 184.95
+CORE_MARGIN_X := 1.08
+CORE_MARGIN_Y := 1.08
+
+# West column: AXI pins, slave, divider and the first configuration stages.
+WEST_COLUMN := 20.0
+# East column: scan outputs and the ties of tile 7's westbound inputs.
+EAST_COLUMN := 10.0
+# South strip: symbol pins, input registers, pilot pick and the second
+# configuration stage, under the tiles' input pins.
+SOUTH_STRIP := 15.0
+# North strip: 3 um to the register files, their 28 um, and 9 um for the
+# output registers under the symbol pins.
+NORTH_STRIP := 40.0
+TILE_CHANNEL := 9.0
+TILE_CHANNEL_MAX := 10.0
+
+# register files
+SRAM_GAP := 3.0
+SRAM_KEEPOUT := 5.0
+
+# routing
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+MIN_CLOCK_LAYER := M4
+
+# taps
+TAP_DISTANCE := 25
+
+# power grid
+# M7 straps cross the tile's M6 supply pins. Feed points for the IR-drop run
+# sit on the M7 straps at FEED_PITCH in both directions.
+M7_STRAP_WIDTH := 0.544
+M7_STRAP_PITCH := 10.8
+FEED_PITCH := 40.0
+
+# scan
+# Chains 0 to 7 cross the tiles in the RTL, and the top stitches its own
+# flops into the four chains after them.
+SCAN_CHAINS := 4
+SCAN_FIRST_CHAIN := 8
+
+# placement
+PLACE_DENSITY := 0.60
+
+export WEST_COLUMN EAST_COLUMN SOUTH_STRIP NORTH_STRIP TILE_CHANNEL TILE_CHANNEL_MAX
+export SRAM_MASTER SRAM_GAP SRAM_KEEPOUT M7_STRAP_WIDTH M7_STRAP_PITCH FEED_PITCH
+export SCAN_FIRST_CHAIN
+
+# stages
+FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl \
+  $(FLOW_DIR)/power.tcl
+SCAN_SWAP_SCRIPTS := $(FLOW_DIR)/scan_swap.tcl
+GLOBAL_PLACE_SCRIPTS := $(FLOW_DIR)/global_place.tcl
+SCAN_STITCH_SCRIPTS := $(FLOW_DIR)/scan_stitch.tcl
+PLACE_SCRIPTS := $(FLOW_DIR)/place.tcl
+CTS_SCRIPTS := $(FLOW_DIR)/cts.tcl
+ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl
+ABSTRACT_FROM := place
+
+# floorplan check
+UTIL_TARGET := 20
+UTIL_TOLERANCE := 10
+PIN_RULES := $(FLOW_DIR)/pin_rules.txt
