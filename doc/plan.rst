@@ -168,3 +168,139 @@ Configuration reaches the datapath through four registers: the copy in the
 core clock, two broadcast stages (the west column, then the middle of the south
 strip), and the tile's own input register. The stages that use each field
 follow from this, and :doc:`interface` lists the words that a write reaches.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells (``LANES`` 5)
+   * - ``cpr_tile``
+     - 35,000
+     - 33,754
+   * - ``louvar_cpr``, own logic
+     - 11,000 (corrected from 22,000)
+     - 11,082
+   * - block
+     - about 300,000
+     - about 281,000
+
+``LANES`` stays at 5 because the tile comes within 4% of its planned size.
+The top's own logic is half the first estimate with its function complete,
+so its planned size is corrected rather than padded.
+
+Tile floorplan
+--------------
+
+The outline comes from a timed placement. The tile placed 5,416 um2 of
+cells (scan flops, clock gates, taps and port buffers in), so 68%
+utilization needs a core of 7,965 um2. With the outline one wide by two
+tall and a core margin of 1.08 um, the die is about 64.7 um wide, which
+snaps to 150 times 0.432 um (the pitch at which every track layer repeats
+along a row) by 480 rows of 0.27 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 64.8 x 129.6 um
+   * - core
+     - 62.64 x 127.44 um, 480 rows
+   * - utilization
+     - 68.4%
+   * - taps
+     - every 25 um (the kit allows 30)
+   * - routing
+     - M1 to M6; supply pins are the M6 straps
+
+The lanes sit along the south edge under their ``in_data`` pins, the window
+and angle units in the middle, and the derotators along the north edge
+under ``dly_data``, ``lane_quadrant`` and ``out_data``. ``clk`` is at the
+middle of the south edge on M5. The west and east edges carry about 570
+pins each on M4 and M6, and every east pin lies on the track of the west
+pin that it faces in the next tile.
+
+Top floorplan
+-------------
+
+The die follows the tile's LEF. Every figure below is derived in the top's
+floorplan script from the tile's width ``Wt`` and height ``Ht``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - channel
+     - 9 um, rounded so that the tile pitch is a multiple of 0.432 um
+     - 9.072 um
+   * - tile pitch
+     - ``Wt`` + channel
+     - 73.872 um
+   * - row
+     - 8 tiles and 7 channels
+     - 581.904 um
+   * - die width
+     - west column 20.304 + row + east column 10
+     - 612.576 um
+   * - die height
+     - south strip 15.168 + ``Ht`` + north strip 40, in whole rows
+     - 184.95 um
+   * - SRAM ``j``
+     - centered at ``(4j + 2) / (8 x LANES)`` of the row, R0, 5 um keep-out
+       on its pin edge
+     - x = 45.4 to 568.9 um
+
+The south strip holds the symbol pins over their own tiles, the input
+registers and the feeders, with ``clk`` and ``rst_n`` at the middle of the
+south edge. The north strip holds the SRAM row, the quadrant unit and the
+slip detector in the middle, and the output registers under the north
+pins. The west column holds the AXI4-Lite pins, the slave, the first
+configuration stage and the divider. The wrap registers sit in the channel
+between tiles 3 and 4 on the straight nets between the facing pins.
+
+Timing budgets
+--------------
+
+Each tile-to-tile path starts and ends at a register. With ``Wt`` = 64.8 um
+and a 9.072 um channel, these budgets in the tile's SDC add up inside the
+period of 666.667 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ps
+   * - register to port, inside a tile
+     - 150
+   * - one channel
+     - 15
+   * - pass through a tile (port buffers and slot gate)
+     - 95
+   * - wrap segment: register, 3 tiles, 4 channels, to the middle register
+     - 150 + 3 x 95 + 4 x 15 = 495
+   * - left for the capturing register's setup, uncertainty and derates
+     - 172
+
+The worst wrap segment thus uses 495 ps plus about 45 ps of setup and
+uncertainty, inside the period. The abutting exchanges cross one channel
+and have over 300 ps to spare.
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps
+are its supply pins. The top adds M5 and M6 straps at a 5.4 um pitch in the
+strips and channels, on the tiles' own M6 tracks, and M7 straps of 0.544 um
+at a 10.8 um pitch over the whole die, joined to M6 with vias at a 78 nm
+cut pitch. The supply reaches the top at the DSP's feed points on M7, one
+for each rail on a 40 um grid (75 for each rail), and reaches each tile at
+the crossings of the top's M7 straps with its M6 straps. The drop of 3%
+per rail is shared out as 2.0% in the top and 1.0% in the tile, because
+the two drops add. Each SRAM is taken at 2.5 mW.
