@@ -76,6 +76,10 @@
     {
       "name": "fakeregfile_64x64",
       "model": "sim/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "cpr_tile",
+      "model": null
     }
   ],
   "platform": "asap7",

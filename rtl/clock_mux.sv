@@ -6,7 +6,6 @@ module clock_mux (
   output logic clk_out
 );
 
-`ifdef SYNTHESIS
   logic func_mode;
 
   // ASAP7 has no clock mux cell, so these two cells stand in for one.
@@ -24,8 +23,5 @@ module clock_mux (
     .B2 (func_mode),
     .Y  (clk_out)
   );
-`else
-  assign clk_out = test_mode ? clk_test : clk_func;
-`endif
 
 endmodule

@@ -23,6 +23,7 @@ module cpr_slip
   output logic [5:0]            slip_position,
 
   input  logic                  clear_request,
+  input  logic                  axi_phase,
   output logic [15:0]           slip_plus,
   output logic [15:0]           slip_minus,
   output logic [15:0]           slip_half
@@ -225,8 +226,14 @@ module cpr_slip
   end
 
   // count the slips
-  logic clear_seen;
-  logic clear_now;
+  logic        clear_seen;
+  logic        clear_now;
+  logic [15:0] slip_plus_count;
+  logic [15:0] slip_minus_count;
+  logic [15:0] slip_half_count;
+  logic [15:0] plus_next;
+  logic [15:0] minus_next;
+  logic [15:0] half_next;
 
   always_ff @(posedge clk) begin
     clear_seen <= clear_request;
@@ -238,15 +245,32 @@ module cpr_slip
 
   // The counters take the pin reset itself, so that a read at the edge
   // after rst_n falls already returns zero.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!pin_rst_n) begin
-      slip_plus  <= '0;
-      slip_minus <= '0;
-      slip_half  <= '0;
+      plus_next  = '0;
+      minus_next = '0;
+      half_next  = '0;
     end else begin
-      slip_plus  <= (clear_now ? 16'd0 : slip_plus)  + 16'(slip_fire && error == 2'd1);
-      slip_minus <= (clear_now ? 16'd0 : slip_minus) + 16'(slip_fire && error == 2'd3);
-      slip_half  <= (clear_now ? 16'd0 : slip_half)  + 16'(slip_fire && error == 2'd2);
+      plus_next  = (clear_now ? 16'd0 : slip_plus_count)  + 16'(slip_fire && error == 2'd1);
+      minus_next = (clear_now ? 16'd0 : slip_minus_count) + 16'(slip_fire && error == 2'd3);
+      half_next  = (clear_now ? 16'd0 : slip_half_count)  + 16'(slip_fire && error == 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slip_plus_count  <= plus_next;
+    slip_minus_count <= minus_next;
+    slip_half_count  <= half_next;
+  end
+
+  // Load the read copies only at core edges that are not axi_clk edges,
+  // because axi_clk rises after clk and the slave would sample a count that
+  // changed at its own edge.
+  always_ff @(posedge clk) begin
+    if (!axi_phase) begin
+      slip_plus  <= plus_next;
+      slip_minus <= minus_next;
+      slip_half  <= half_next;
     end
   end
 

@@ -372,6 +372,7 @@ module louvar_cpr
     .slip_age      (slip_age),
     .slip_position (slip_position),
     .clear_request (slip_clear),
+    .axi_phase     (axi_phase),
     .slip_plus     (slip_plus),
     .slip_minus    (slip_minus),
     .slip_half     (slip_half)

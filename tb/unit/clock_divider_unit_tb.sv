@@ -4,6 +4,10 @@ module clock_divider_unit_tb;
 
   localparam int EDGES = 20000;
 
+  // The divider starts in an unknown state and its reset arrives through two
+  // registers, so axi_clk and axi_phase are judged from edge 3 on.
+  localparam int FIRST_CHECKED_EDGE = 3;
+
   logic clk = 1'b0;
   logic rst_n;
   logic core_rst_n;
@@ -91,14 +95,14 @@ module clock_divider_unit_tb;
       expected = release_edge >= 0 && n >= release_edge + 2 && (n - release_edge) % 2 == 0
                  && (stop_edge < 0 || n <= stop_edge + 1);
 
-      if ((axi_rises != rises_before) != expected) begin
+      if (n >= FIRST_CHECKED_EDGE && (axi_rises != rises_before) != expected) begin
         errors++;
         if (errors <= 10) begin
           $error("edge %0d: axi_clk %s, expected %s", n,
                  axi_rises != rises_before ? "rose" : "stayed", expected ? "a rise" : "none");
         end
       end
-      if (phase_before != expected) begin
+      if (n >= FIRST_CHECKED_EDGE && phase_before != expected) begin
         errors++;
         if (errors <= 10) begin
           $error("edge %0d: axi_phase was %0b in the cycle it ends", n, phase_before);

@@ -25,6 +25,7 @@ module cpr_quadrant_unit_tb;
   logic [15:0]          pilot_symbol;
   logic [12*TILES-1:0]  angle;
   logic                 clear_request;
+  logic                 axi_phase;
   logic                 slip_fire;
   logic [1:0]           slip_error;
   logic [AGE_BITS-1:0]  slip_age;
@@ -68,6 +69,7 @@ module cpr_quadrant_unit_tb;
     .slip_age      (slip_age),
     .slip_position (slip_position),
     .clear_request (clear_request),
+    .axi_phase     (axi_phase),
     .slip_plus     (slip_plus),
     .slip_minus    (slip_minus),
     .slip_half     (slip_half)
@@ -104,6 +106,7 @@ module cpr_quadrant_unit_tb;
     pilot_symbol  = record[26:11];
     angle         = angles[122:27];
     clear_request = word_at(n - 1, edges) [139] | word_at(n - 2, edges) [139];
+    axi_phase     = (n % 2 == 0) && pin_rst_n;
   endtask
 
   string path;
@@ -111,6 +114,9 @@ module cpr_quadrant_unit_tb;
   int    errors;
   int    compared;
   int    fired;
+  int    held;
+  bit    phase_before;
+  logic [47:0] counters_before;
 
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -129,12 +135,15 @@ module cpr_quadrant_unit_tb;
     errors   = 0;
     compared = 0;
     fired    = 0;
+    held     = 0;
     drive(1, edges);
     for (int n = 1; n <= edges; n++) begin
       @(negedge clk);
       if (slip_fire) begin
         fired++;
       end
+      phase_before    = axi_phase;
+      counters_before = {slip_half, slip_minus, slip_plus};
       @(posedge clk);
       #1;
       if (expected[n][0]) begin
@@ -147,7 +156,17 @@ module cpr_quadrant_unit_tb;
           end
         end
       end
-      if (expected[n][129] && {slip_half, slip_minus, slip_plus} !== expected[n][128:81]) begin
+
+      // the read copies hold at axi_clk edges and follow the counters otherwise
+      if (phase_before) begin
+        held++;
+        if ({slip_half, slip_minus, slip_plus} !== counters_before) begin
+          errors++;
+          if (errors <= 10) begin
+            $error("edge %0d: slip counters changed at an axi_clk edge", n);
+          end
+        end
+      end else if (expected[n][129] && {slip_half, slip_minus, slip_plus} !== expected[n][128:81]) begin
         errors++;
         if (errors <= 10) begin
           $error("edge %0d: slip counters plus %0d minus %0d half %0d, expected %0d %0d %0d",
@@ -162,9 +181,9 @@ module cpr_quadrant_unit_tb;
       drive(n + 1, edges);
     end
 
-    $display("cpr_quadrant_unit_tb: %0d words compared, %0d slips fired, %0d errors",
-             compared, fired, errors);
-    if (errors != 0 || compared == 0) begin
+    $display("cpr_quadrant_unit_tb: %0d words compared, %0d slips fired, %0d axi_clk edges held, %0d errors",
+             compared, fired, held, errors);
+    if (errors != 0 || compared == 0 || held == 0) begin
       $fatal(1, "cpr_quadrant_unit_tb: FAIL");
     end
     $display("cpr_quadrant_unit_tb: PASS");

@@ -1,4 +1,4 @@
-// Clock gate cell model for unit benches
+// Project model of the ASAP7 cell ICGx1_ASAP7_75t_L
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
