@@ -21,11 +21,12 @@ if [ ! -f "$cases/$test_name/stim.hex" ]; then
   exit 2
 fi
 
-# Take the clock gate cell's model from the unit benches, since the kit ships none for simulation.
+# The kit models only its RVT cells, so the LVT cells that the RTL instantiates come from the project's own models.
 files=$(python3 -c '
 import json
 design = json.load(open("design.json"))
-print(" ".join(design["files"] + design["bench"]["files"] + ["tb/unit/ICGx1_ASAP7_75t_L.sv"]))
+cells = ["sim/%s_ASAP7_75t_L.sv" % cell for cell in ("BUFx4", "INVx1", "AO22x1", "ICGx1")]
+print(" ".join(cells + design["files"] + design["bench"]["files"]))
 ') || exit 2
 for file in $files; do
   if [ ! -f "$file" ]; then
