@@ -28,6 +28,7 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS), \
 
 LIBS_SS := $(strip $(call corner_libs,SS) $(MACRO_LIBS_SS))
 LIBS_FF := $(strip $(call corner_libs,FF) $(MACRO_LIBS_FF))
+LIBS_TT := $(strip $(call corner_libs,TT) $(MACRO_LIBS_TT))
 CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
@@ -44,7 +45,7 @@ TAP_CELL := TAPCELL_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Values that scripts read from the environment.
-export LEVEL TOP OUT PLATFORM_DIR PLACE_SITE LEFS LIBS_SS LIBS_FF TAP_CELL
+export LEVEL TOP OUT PLATFORM_DIR PLACE_SITE LEFS LIBS_SS LIBS_FF LIBS_TT TAP_CELL
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PLACE_DENSITY
 export SCAN_CHAINS CLOCK_BUFFERS SDC_FUNC SDC_SHIFT THREADS
@@ -135,13 +136,13 @@ $(OUT)/abstract/inputs.sha: FORCE $(ABSTRACT_DB) $(ABSTRACT_SCRIPT) flow/common/
 
 $(OUT)/abstract/$(TOP).lef: $(OUT)/abstract/inputs.sha
 	@echo "abstract: $(TOP)"
-	@for corner in ss ff; do \
+	@for corner in ss tt ff; do \
 	  STAGE=abstract STAGE_INPUT=$(ABSTRACT_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(SDC_FUNC) \
 	    ABSTRACT_DIR=$(OUT)/abstract CLOCK_TREE_BUILT=$(if $(filter cts route,$(ABSTRACT_FROM)),1,0) \
 	    $(PNR) $(PNR_LOG) $(OUT)/abstract/$$corner.log $(ABSTRACT_SCRIPT) \
 	    > $(OUT)/abstract/stdout_$$corner.log 2>&1 || { tail -30 $(OUT)/abstract/$$corner.log; exit 1; }; \
 	done
-	@test -s $(OUT)/abstract/$(TOP)_ss.lib && test -s $(OUT)/abstract/$(TOP)_ff.lib && test -s $@
+	@test -s $(OUT)/abstract/$(TOP)_ss.lib && test -s $(OUT)/abstract/$(TOP)_tt.lib && test -s $(OUT)/abstract/$(TOP)_ff.lib && test -s $@
 
 abstract: $(OUT)/abstract/$(TOP).lef
 
@@ -151,7 +152,7 @@ $(CHECK_DEF): $(OUT)/place/place.odb
 
 CHECK_ARGS = --def $(CHECK_DEF) --lef "$(LEFS)" --rules $(PIN_RULES) --settings $(LEVEL_CONFIG) \
   --limits signoff/$(LEVEL).limits.toml --util-target $(UTIL_TARGET) --util-tolerance $(UTIL_TOLERANCE) \
-  --chains $(SCAN_CHAINS) --halo $(or $(MACRO_HALO),0) --macro-orients "$(or $(MACRO_ORIENTS),N FN S FS)"
+  --chains $(SCAN_CHAINS) --first-chain $(or $(SCAN_FIRST_CHAIN),0) --halo $(or $(MACRO_HALO),0) --macro-orients "$(or $(MACRO_ORIENTS),N FN S FS)"
 
 check: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_ARGS)

@@ -200,7 +200,7 @@ def check_outline(design, settings, failures):
         failures.append(("outline", f"die {width:.3f} x {height:.3f} differs from the settings"))
 
 
-def check_utilization(design, sizes, sites, target, tolerance, failures):
+def check_utilization(design, sizes, sites, classes, target, tolerance, failures):
     row_area = 0.0
     for site, x, y, count_x, count_y in design["rows"]:
         if site not in sites:
@@ -210,6 +210,9 @@ def check_utilization(design, sizes, sites, target, tolerance, failures):
     for name, component in design["components"].items():
         if component["master"] not in sizes:
             raise CheckError(f"cell {component['master']} of {name} not in the LEF files")
+        # macros stand on no row
+        if classes.get(component["master"], "").startswith("BLOCK"):
+            continue
         width, height = sizes[component["master"]]
         cell_area += width * height
     utilization = 100.0 * cell_area / row_area
@@ -241,7 +244,9 @@ def check_keepouts(design, sizes, classes, halo, failures):
         if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
             outside += 1
         for blockage in design["blockages"]:
-            if box[0] < blockage[2] and box[2] > blockage[0] and box[1] < blockage[3] and box[3] > blockage[1]:
+            # Cells that only touch a blockage's edge are not on it.
+            if (box[0] < blockage[2] - 1e-3 and box[2] > blockage[0] + 1e-3
+                    and box[1] < blockage[3] - 1e-3 and box[3] > blockage[1] + 1e-3):
                 blocked += 1
         component["box"] = box
     for name, box in macros:
@@ -362,7 +367,7 @@ def check_pins(design, rules, failures):
             failures.append(("offsets", f"{source} to {target} bends by {worst * 1000:.1f} nm"))
 
 
-def check_chains(design, chains, failures):
+def check_chains(design, chains, first_chain, failures):
     scan = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
     if not scan:
         failures.append(("chains", "no scan flops"))
@@ -399,6 +404,12 @@ def check_chains(design, chains, failures):
             for inst, pin in readers.get(current, []):
                 if pin == wanted:
                     found.append((inst, current))
+                elif pin == "D" and design["components"].get(inst, {}).get("master", "").startswith("DLL"):
+                    # lockup latch between two clock branches
+                    out = net_of.get((inst, "Q"))
+                    if out and out not in visited:
+                        visited.add(out)
+                        frontier.append(out)
                 elif pin == "A" and passes(inst):
                     out = net_of.get((inst, "Y"))
                     if out and out not in visited:
@@ -408,7 +419,7 @@ def check_chains(design, chains, failures):
 
     seen = set()
     lengths = []
-    for chain in range(chains):
+    for chain in range(first_chain, first_chain + chains):
         net = port_net.get(f"scan_in[{chain}]")
         if net is None:
             failures.append(("chains", f"scan_in[{chain}] drives nothing"))
@@ -489,7 +500,7 @@ def run_checks(args, def_path):
     design = read_def(def_path)
     steps = [
         ("outline", lambda: check_outline(design, settings, failures)),
-        ("utilization", lambda: check_utilization(design, sizes, sites, args.util_target, args.util_tolerance, failures)),
+        ("utilization", lambda: check_utilization(design, sizes, sites, classes, args.util_target, args.util_tolerance, failures)),
     ]
     for name, step in steps:
         print(f"check {name}")
@@ -503,7 +514,7 @@ def run_checks(args, def_path):
     print("check pins")
     check_pins(design, rules, failures)
     print("check chains")
-    check_chains(design, args.chains, failures)
+    check_chains(design, args.chains, args.first_chain, failures)
     print("check layers")
     check_layers(design, settings, limits, failures)
     return failures
@@ -564,6 +575,7 @@ def main():
     parser.add_argument("--util-target", type=float, required=True)
     parser.add_argument("--util-tolerance", type=float, required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--first-chain", type=int, default=0)
     parser.add_argument("--halo", type=float, default=0.0)
     parser.add_argument("--macro-orients", default="N FN S FS")
     parser.add_argument("--selftest", action="store_true")
