@@ -75,8 +75,9 @@ First review
      - Both wraps are registered once in the channel between tiles 3 and 4,
        windows are formed three cycles after the block sums, and a
        feedthrough is budgeted at 95 ps a tile.
-     - flat timing of every wrap segment at SS and FF (first full pass, not
-       run yet)
+     - ``scripts/flat_timing.py``: every wrap segment at SS and FF; first
+       run on the globally routed databases, worst SS setup +41.1 ps
+       (see ``runs/checks-first``)
    * - 8
      - A one-stage 17-bit squaring and three CORDIC iterations a stage do
        not fit about 525 ps of logic at SS.
@@ -94,8 +95,8 @@ First review
      - minor
      - In test mode ``clock_mux`` feeds the AXI flops from ``clk`` and the
        divider flop is on a chain.
-     - scan shift simulation through every chain (first full pass, not run
-       yet)
+     - ``tools/scan_shift.sh`` through every chain of both levels (passes
+       on the stitched netlists)
    * - 11
      - The area estimate left out the growth at this clock.
      - minor
@@ -120,8 +121,8 @@ First review
        200 ps late against its 765 ps insertion target.
      - minor
      - The divider flop is clocked early, off the root of the tree.
-     - insertion delay and skew script on both clocks (first full pass, not
-       run yet)
+     - ``scripts/check_clock_tree.py`` on both clocks: ``axi_clk`` 589 ps
+       against 765; ``clk`` skew 149.8 ps against 120, still open
    * - 15
      - The latency table named three input registers in two cycles.
      - minor
@@ -175,5 +176,4 @@ Second reading
      - serious
      - Every tile registers its west neighbor's fine phase at stage 21 and
        compares at stage 22, one more cycle of latency.
-     - bench ``offset``; flat timing of the wrap segments (first full pass,
-       not run yet)
+     - bench ``offset``; ``scripts/flat_timing.py`` on the wrap segments

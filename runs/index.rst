@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Slacks
+Every run that decided something has a record beside this table, and
+:doc:`checks-first` gives the first figures of the project's own checks. Slacks
 are at SS with 5% OCV and 20 ps setup uncertainty (hold at SS and FF from
 the clock tree on). Placement and clock-tree figures use estimated wires;
 global-route figures use the router's estimates; none is extracted. Figures
