@@ -959,8 +959,19 @@ module louvar_cpr_tb;
       void'(offer_read(ADDRESS_RING, $sformatf("RING after strobe %h", strobe)));
       void'(offer_write(ADDRESS_WEIGHT, 32'hA5C3_E187 ^ {8{4'(strobe)}}, 4'(strobe), $sformatf("WEIGHT strobe %h", strobe)));
       void'(offer_read(ADDRESS_WEIGHT, $sformatf("WEIGHT after strobe %h", strobe)));
+      void'(offer_write(ADDRESS_SCALE, 32'h6D4B_B593 ^ {8{4'(strobe)}}, 4'(strobe), $sformatf("SCALE strobe %h", strobe)));
+      void'(offer_read(ADDRESS_SCALE, $sformatf("SCALE after strobe %h", strobe)));
     end
-    wait_idle(600, "write strobes");
+    wait_idle(800, "write strobes");
+
+    // FORMAT set, then a strobed write of the other value
+    for (int strobe = 0; strobe < 16; strobe++)
+      for (int level = 0; level < 2; level++) begin
+        void'(offer_write(ADDRESS_FORMAT, 32'(level), 4'hF, $sformatf("FORMAT %0d before strobe %h", level, strobe)));
+        void'(offer_write(ADDRESS_FORMAT, ~32'(level), 4'(strobe), $sformatf("FORMAT strobe %h over %0d", strobe, level)));
+        void'(offer_read(ADDRESS_FORMAT, $sformatf("FORMAT after strobe %h over %0d", strobe, level)));
+      end
+    wait_idle(1200, "FORMAT strobes");
 
     // a read and a write of one register at one handshake edge
     for (int i = 0; i < 4; i++) begin

@@ -8,6 +8,7 @@ import random
 import shutil
 import sys
 import tempfile
+from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -33,6 +34,13 @@ def quadrant_of(i, q):
     return cpr.pilot_quadrant(i, q)
 
 
+def turn(point, quarters):
+    i, q = point
+    for _ in range(quarters % 4):
+        i, q = -q, i
+    return i, q
+
+
 def saturate(value):
     return max(-128, min(127, math.floor(value + 0.5)))
 
@@ -41,7 +49,7 @@ class Channel:
     """Sent points times exp(j phi) plus noise, quantized to signed 8 bits."""
 
     def __init__(self, seed, qam=False, phase=0.0, frequency=0.0, linewidth=0.0,
-                 noise=0.0, slips=(), full_scale=0.0, pilot_offset=0):
+                 noise=0.0, slips=(), full_scale=0.0, pilot_offset=0, pilot_plan=None):
         self.rng = random.Random(seed)
         self.qam = qam
         self.phase = phase
@@ -51,14 +59,18 @@ class Channel:
         self.slips = dict(slips)
         self.full_scale = full_scale
         self.pilot_offset = pilot_offset
+        self.pilot_plan = pilot_plan
+        self.word_count = 0
         self.symbol = 0
         self.wander = 0.0
         self.turns = 0
 
-    def _point(self, pilot):
+    def _point(self, pilot, quadrant=None):
         rng = self.rng
         if pilot:
             level = 96 if self.qam else 64
+            if quadrant is not None:
+                return turn((level, level), quadrant)
             return rng.choice((-level, level)), rng.choice((-level, level))
         if self.full_scale and rng.random() < self.full_scale:
             return rng.choice(FULL_SCALE)
@@ -77,9 +89,17 @@ class Channel:
         received = []
         sent = []
         pilot = None
+        planned = None
+        if self.pilot_plan is not None:
+            planned = self.pilot_plan[self.word_count] if self.word_count < len(self.pilot_plan) else None
+        self.word_count += 1
         for s in range(SYMBOLS):
-            is_pilot = (self.symbol - self.pilot_offset) % PILOT_PERIOD == 0
-            i, q = self._point(is_pilot)
+            if self.pilot_plan is None:
+                is_pilot = (self.symbol - self.pilot_offset) % PILOT_PERIOD == 0
+                i, q = self._point(is_pilot)
+            else:
+                is_pilot = planned is not None and s == planned[0]
+                i, q = self._point(is_pilot, planned[1] if is_pilot else None)
             if is_pilot:
                 pilot = (s, quadrant_of(i, q))
             phi = self._carrier()
@@ -154,6 +174,15 @@ class Run:
         pilot_fields.update(fields)
         self.sent[self.next_cycle] = sent
         self.add(valid=1, data=cpr.pack_word(received), **pilot_fields)
+
+    def overwrite(self, cycle, points):
+        symbols = cpr.unpack_word(self.cycles[cycle - 1].data, LANES)
+        for position, point in points.items():
+            symbols[position] = point
+        self.cycles[cycle - 1] = replace(self.cycles[cycle - 1], data=cpr.pack_word(symbols))
+
+    def crafted(self, symbols):
+        self.add(valid=1, data=cpr.pack_word(symbols))
 
     def words(self, channel, count, **fields):
         for _ in range(count):
@@ -245,8 +274,10 @@ def check_misses_in_windows(run, allowed=()):
         fail(run, f"{len(outside)} symbols in a wrong quadrant outside the slip windows, first {outside[0]}")
 
 
-def check_exact(run):
+def check_exact(run, skip=(0, 0)):
     for k, sent, out in output_words(run):
+        if skip[0] <= k <= skip[1]:
+            continue
         received = cpr.unpack_word(run.cycles[k - 1].data, LANES)
         if out != received:
             fail(run, f"output of cycle {k} differs from its input")
@@ -270,6 +301,131 @@ def finish(run):
     return run
 
 
+# probe symbols
+
+# Points well inside the middle ring of the reset RING, which add nothing to
+# the block sums. They are spread in angle so that a small turn shows.
+MIDDLE_POINTS = tuple((i, q) for i in range(-128, 128) for q in range(-128, 128)
+                      if cpr.RESET_RING % 65536 + 512 <= i * i + q * q < cpr.RESET_RING // 65536 - 512)
+
+
+def magnitude(point):
+    return point[0] * point[0] + point[1] * point[1]
+
+
+def off_diagonal(point):
+    """Angle in degrees between the fourth power of the point and that of a diagonal point."""
+    p_re, p_im = cpr.fourth_power(*point)
+    return abs(math.degrees(math.atan2(p_im, -p_re)))
+
+
+def ring_points(low, high, count, from_top):
+    """The points nearest one end of low <= mag < high whose fourth power turns the block sum."""
+    points = [(i, q) for i in range(-128, 128) for q in range(-128, 128)
+              if low <= i * i + q * q < high and off_diagonal((i, q)) > 60]
+    points.sort(key=lambda point: (-magnitude(point) if from_top else magnitude(point), point))
+    return points[:count]
+
+
+def inner_points(config):
+    return [(i, q) for i in range(-128, 128) for q in range(-128, 128) if i * i + q * q < config.ring_inner]
+
+
+def boundary_points(config, part, step):
+    """Inner points whose p * c lies less than 32 from a multiple of 4096.
+
+    For step -1 the product lies just above the multiple, and only points whose
+    product with the low nibble of c has bit 5 set are kept, so that the low
+    partial products hold ones near the boundary. For step +1 it lies just below.
+    """
+    scale = config.scale_inner
+    points = []
+    for point in inner_points(config):
+        p = cpr.fourth_power(*point)[part]
+        residue = (p * scale) % 4096
+        if step < 0 and residue < 32 and (p * (scale & 15)) >> 5 & 1:
+            points.append(point)
+        if step > 0 and residue >= 4096 - 32:
+            points.append(point)
+    return points
+
+
+def circular(difference):
+    return ((difference + 512) % 1024) - 512
+
+
+def boundary_word(rng, config, position, part, step, probes, trims):
+    """A word of middle-ring points where one lane holds a boundary point.
+
+    A second inner point in the same tile brings that part of the block sum next
+    to a multiple of 16, the step of the window's X or Y, so that the fine phase
+    of the five blocks around moves when v changes by one LSB.
+    """
+    tile, lane = divmod(position, LANES)
+    empty = cpr.fine_phase(cpr.cordic_angle(0, 0))
+    weight = config.weights[0]
+    for probe in rng.sample(probes, len(probes)):
+        probe_value = cpr.scaled_value(*probe, config.scale_inner)
+        for trim in rng.sample(trims, 400):
+            trim_value = cpr.scaled_value(*trim, config.scale_inner)
+            total = [probe_value[0] + trim_value[0], probe_value[1] + trim_value[1]]
+            if (total[part] + (step > 0)) % 16:
+                continue
+            fine = cpr.fine_phase(cpr.cordic_angle(weight * total[0], weight * total[1]))
+            total[part] += step
+            moved = cpr.fine_phase(cpr.cordic_angle(weight * total[0], weight * total[1]))
+            if abs(circular(moved - fine)) < 3 or max(abs(circular(fine - empty)), abs(circular(moved - empty))) > 384:
+                continue
+            symbols = [rng.choice(MIDDLE_POINTS) for _ in range(SYMBOLS)]
+            other = tile * LANES + (lane + 1 + rng.randrange(LANES - 1)) % LANES
+            symbols[position] = probe
+            symbols[other] = trim
+            return symbols
+    raise RuntimeError(f"no boundary word for position {position}")
+
+
+class OffsetModel(cpr.CprModel):
+    """The model with some block sums moved by a fixed amount."""
+
+    def __init__(self, offsets, lanes=5, keep_words=False):
+        super().__init__(lanes, keep_words)
+        self.offsets = offsets
+
+    def _block_sums(self, word, config):
+        super()._block_sums(word, config)
+        for t in range(cpr.TILES):
+            offset = self.offsets.get((word.cycle, t))
+            if offset:
+                word.sums[t] = (word.sums[t][0] + offset[0], word.sums[t][1] + offset[1])
+
+
+def run_with_offsets(run, offsets):
+    model = OffsetModel(offsets, LANES, keep_words=True)
+    by_edge = {}
+    for write in run.writes:
+        by_edge.setdefault(write.edge, []).append(write)
+    idle = cpr.CycleInput()
+    for n in range(1, len(run.model.outputs)):
+        model.step(run.cycles[n - 1] if n <= len(run.cycles) else idle, by_edge.get(n, ()))
+    return model
+
+
+def check_offsets_show(run, offsets):
+    """Each offset must change the output words around its block, and nothing else."""
+    model = run_with_offsets(run, offsets)
+    regions = {}
+    for cycle, tile in offsets:
+        words = [cycle] + ([cycle - 1] if tile < 2 else []) + ([cycle + 1] if tile > cpr.TILES - 3 else [])
+        regions[(cycle, tile)] = [k + LATENCY - 1 for k in words]
+    inside = {index for indices in regions.values() for index in indices}
+    for index, (plain, moved) in enumerate(zip(run.model.outputs, model.outputs)):
+        if index not in inside and plain != moved:
+            fail(run, f"a block sum offset changes output {index}, outside the words around the offsets")
+    for key, indices in regions.items():
+        if all(run.model.outputs[i] == model.outputs[i] for i in indices):
+            fail(run, f"an offset of the block sum of cycle {key[0]} tile {key[1]} does not show at the output")
+
+
 # runs
 
 def build_workload():
@@ -290,27 +446,81 @@ def build_workload():
 
 def build_qpsk_zero():
     run = Run("qpsk_zero", 12)
-    channel = Channel(12)
+    # Sweep the pilot over every position, twice in a row in one nonzero
+    # quadrant, so that a pilot symbol taken from the wrong position (or none)
+    # gives a pair with equal nonzero errors and a false slip.
+    words = 200
+    plan = [((w // 2) % SYMBOLS, 1 + (w // 2) % 3) for w in range(words)]
+    channel = Channel(12, pilot_plan=plan)
     run.power_up()
-    run.words(channel, 200)
+    run.words(channel, words)
     finish(run)
     check_common(run)
     check_exact(run)
     check_counters(run, (0, 0, 0))
+    pairs = set()
+    decided = sorted((w for w in run.model.finished.values() if w.pilot_error is not None), key=lambda w: w.cycle)
+    for first, second in zip(decided, decided[1:]):
+        if first.pilot == second.pilot and first.pilot[1] and first.pilot_error == second.pilot_error == 0:
+            pairs.add(first.pilot[0])
+    if pairs != set(range(SYMBOLS)):
+        fail(run, f"no pair of equal nonzero-quadrant pilots at positions {sorted(set(range(SYMBOLS)) - pairs)}")
     return run
 
 
 def build_qam_zero():
     run = Run("qam_zero", 13)
     channel = Channel(13, qam=True)
+    config = cpr.Config(format=1)
     run.power_up()
     run.add(4)
     run.write(21, cpr.ADDR_FORMAT, 1)
-    run.words(channel, 200)
+
+    # Put points just inside the middle ring on every lane. They add nothing
+    # here, but would turn the estimate if a ring threshold moved by one.
+    above_inner = ring_points(config.ring_inner, config.ring_outer, SYMBOLS, False)
+    below_outer = ring_points(config.ring_inner, config.ring_outer, SYMBOLS, True)
+    for w in range(SYMBOLS):
+        start = run.next_cycle
+        run.word(channel)
+        run.overwrite(start, {w: above_inner[w], (w + SYMBOLS // 2) % SYMBOLS: below_outer[w]})
+    run.words(channel, 10)
+
+    # Put points just outside the middle ring on every lane, in every other word.
+    # These do turn the estimate, so the words around them are not exact.
+    below_inner = ring_points(0, config.ring_inner, SYMBOLS, True)
+    above_outer = ring_points(config.ring_outer, 1 << 16, SYMBOLS, False)
+    turned = (run.next_cycle - 1, run.next_cycle + 2 * SYMBOLS)
+    for w in range(SYMBOLS):
+        start = run.next_cycle
+        run.words(channel, 2)
+        run.overwrite(start, {w: below_inner[w], (w + SYMBOLS // 2) % SYMBOLS: above_outer[w]})
+    run.words(channel, 10)
+
+    # Scales with nonzero low nibbles, then words of middle-ring points where
+    # each lane in turn holds a point on a boundary of v, on each side of it
+    # and for each part.
+    scale = 0x13B5
+    run.words(channel, 4)
+    run.write(run.axi_edge_from(run.next_cycle), cpr.ADDR_SCALE, scale)
+    run.words(channel, 4)
+    config = replace(config, scale=scale)
+    trims = inner_points(config)
+    offsets = {}
+    for part, step in ((0, -1), (1, -1), (0, 1), (1, 1)):
+        probes = boundary_points(config, part, step)
+        run.crafted([run.rng.choice(MIDDLE_POINTS) for _ in range(SYMBOLS)])
+        for position in range(SYMBOLS):
+            offsets[(run.next_cycle, position // LANES)] = (step, 0) if part == 0 else (0, step)
+            run.crafted(boundary_word(run.rng, config, position, part, step, probes, trims))
+    run.crafted([run.rng.choice(MIDDLE_POINTS) for _ in range(SYMBOLS)])
+    run.words(channel, 30)
+
     finish(run)
     check_common(run)
-    check_exact(run)
+    check_exact(run, skip=turned)
     check_counters(run, (0, 0, 0))
+    check_offsets_show(run, offsets)
     return run
 
 
@@ -405,13 +615,16 @@ def pilot_after(run, cycle, count):
 
 def build_reset_core():
     run = Run("reset_core", 17)
-    channel = Channel(17, qam=True, phase=0.2, linewidth=0.0015, noise=3.0, slips={5800: 1})
+    channel = Channel(17, qam=True, phase=0.2, linewidth=0.0015, noise=3.0, slips={5800: 1}, pilot_offset=5)
     run.power_up()
     run.add(4)
     run.write(21, cpr.ADDR_FORMAT, 1)
-    reset_cycle = 192
+    reset_cycle = 193
     traffic_to_reset(run, channel, reset_cycle)
-    run.add(8, rst_n=0, valid=1, pilot_valid=1, pilot_pos=3, data=cpr.pack_word([(64, 64)] * SYMBOLS))
+    # The junk offered during the reset is a zero pilot of quadrant 3. A pilot
+    # that leaked through the reset would decide quadrant 0 with error 1, the
+    # error of the pilots after it, and fire a slip one pilot early.
+    run.add(8, rst_n=0, valid=1, pilot_valid=1, pilot_pos=3, pilot_ref=3, data=0)
     release = run.next_cycle
     run.write(release + 2, cpr.ADDR_SCALE, 0x0380)
     run.words(channel, 150)
@@ -428,6 +641,10 @@ def build_reset_core():
     first = min((w for w in decided if w.cycle > reset_cycle), key=lambda w: w.cycle)
     if (last.pilot_error, first.pilot_error) != (1, 1) or run.model.slips[0].first_cycle != first.cycle:
         fail(run, "the pilot before the core reset does not test that the reset forgets it")
+    if reset_cycle - 2 not in run.pilot_cycles.values():
+        fail(run, f"no pilot is accepted in cycle {reset_cycle - 2}, in flight when the core reset starts")
+    if first.cycle == release and first.pilot[0] == 0:
+        fail(run, "the first pilot after the core reset is its first symbol, so an early slip would correct the same symbols")
     return run
 
 
@@ -612,7 +829,9 @@ def compare(fresh, stored):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases of Louvar-CPR from the reference model.")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare with tests/cases")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder to write the cases into (default tests/cases)")
     args = parser.parse_args()
+    target = args.out.resolve()
     with tempfile.TemporaryDirectory() as scratch:
         fresh = Path(scratch) / "cases"
         generate(fresh)
@@ -625,10 +844,10 @@ def main():
                 return 1
             print("PASS: tests/cases matches the model")
             return 0
-        if CASES.exists():
-            shutil.rmtree(CASES)
-        shutil.copytree(fresh, CASES)
-        print(f"wrote {CASES}")
+        if target.exists():
+            shutil.rmtree(target)
+        shutil.copytree(fresh, target)
+        print(f"wrote {target}")
     return 0
 
 
