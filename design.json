@@ -6,8 +6,11 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/cpr_axi.sv",
+    "rtl/cpr_adder_tree.sv",
     "rtl/cpr_block_sum.sv",
     "rtl/cpr_config.sv",
+    "rtl/cpr_booth_code.sv",
+    "rtl/cpr_booth_rows.sv",
     "rtl/cpr_cordic.sv",
     "rtl/cpr_delay_line.sv",
     "rtl/cpr_derotator.sv",

@@ -3,7 +3,10 @@
   "files": [
     "rtl/cpr_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/cpr_adder_tree.sv",
     "rtl/cpr_block_sum.sv",
+    "rtl/cpr_booth_code.sv",
+    "rtl/cpr_booth_rows.sv",
     "rtl/cpr_cordic.sv",
     "rtl/cpr_derotator.sv",
     "rtl/cpr_exchange.sv",

@@ -5,6 +5,8 @@ module cpr_cordic (
   input  logic [5:0]         stage_enable,
   input  logic signed [23:0] x,
   input  logic signed [23:0] y,
+  input  logic               left,
+  input  logic               y_zero,
   output logic [11:0]        angle
 );
 
@@ -57,7 +59,6 @@ module cpr_cordic (
   // stage 15: half-turn fold merged into iteration 0, then iteration 1
   word_t       x_wide;
   word_t       y_wide;
-  logic        left;
   logic        down;
   logic        negate_x_in_x;
   logic        negate_y_in_x;
@@ -72,10 +73,10 @@ module cpr_cordic (
 
   assign x_wide = BITS'(x);
   assign y_wide = BITS'(y);
-  assign left = x[23];
 
-  // After the fold the first step turns clockwise when the folded y is not negative.
-  assign down = left ? (y[23] || y == '0) : !y[23];
+  // left is X < 0, held by the window beside X. After the fold the first
+  // step turns clockwise when the folded y is not negative.
+  assign down = left ? (y[23] || y_zero) : !y[23];
   assign negate_x_in_x = left;
   assign negate_y_in_x = left == down;
   assign negate_x_in_y = left != down;

@@ -22,26 +22,119 @@ module cpr_derotator (
     );
   end
 
-  // stage 26 + REACH: products on the nibbles of I and Q
-  logic signed [4:0]  i_low;
-  logic signed [4:0]  q_low;
-  logic signed [3:0]  i_high;
-  logic signed [3:0]  q_high;
-  logic signed [15:0] re_low;
-  logic signed [15:0] re_high;
-  logic signed [15:0] im_low;
-  logic signed [15:0] im_high;
+  // stage 26 + REACH: Booth rows of I and Q on C and Sn, in carry-save form
+  logic signed [7:0]       sym_i;
+  logic signed [7:0]       sym_q;
+  logic        [3:0][2:0]  i_code;
+  logic        [3:0][2:0]  q_code;
+  logic        [4:0][18:0] ic_rows;
+  logic        [4:0][18:0] qs_rows;
+  logic        [4:0][18:0] qc_rows;
+  logic        [4:0][18:0] is_rows;
+  logic        [8:0][18:0] re_rows;
+  logic        [8:0][18:0] im_rows;
+  logic        [1:0][18:0] re_reduced;
+  logic        [1:0][18:0] im_reduced;
+  logic        [18:0]      re_sum;
+  logic        [18:3]      re_carry;
+  logic        [18:0]      im_sum;
+  logic        [18:3]      im_carry;
 
-  assign i_low = signed'({1'b0, symbol[11:8]});
-  assign i_high = symbol[15:12];
-  assign q_low = signed'({1'b0, symbol[3:0]});
-  assign q_high = symbol[7:4];
+  assign sym_i = symbol[15:8];
+  assign sym_q = symbol[7:0];
 
+  cpr_booth_code #(
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b1)
+  ) u_i_code (
+    .multiplier (sym_i),
+    .code       (i_code)
+  );
+
+  cpr_booth_code #(
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b1)
+  ) u_q_code (
+    .multiplier (sym_q),
+    .code       (q_code)
+  );
+
+  cpr_booth_rows #(
+    .MULTIPLICAND_BITS (12),
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b1),
+    .WIDTH             (19)
+  ) u_ic_rows (
+    .multiplicand (c),
+    .code         (i_code),
+    .rows         (ic_rows)
+  );
+
+  cpr_booth_rows #(
+    .MULTIPLICAND_BITS (12),
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b1),
+    .WIDTH             (19)
+  ) u_qs_rows (
+    .multiplicand (sn),
+    .code         (q_code),
+    .rows         (qs_rows)
+  );
+
+  cpr_booth_rows #(
+    .MULTIPLICAND_BITS (12),
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b1),
+    .WIDTH             (19)
+  ) u_qc_rows (
+    .multiplicand (c),
+    .code         (q_code),
+    .rows         (qc_rows)
+  );
+
+  cpr_booth_rows #(
+    .MULTIPLICAND_BITS (12),
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b1),
+    .NEGATE            (1'b1),
+    .WIDTH             (19)
+  ) u_is_rows (
+    .multiplicand (sn),
+    .code         (i_code),
+    .rows         (is_rows)
+  );
+
+  // The top digits' corrections both sit at bit 6, so they share one row as
+  // a two-bit sum, which keeps each tree at nine rows and four levels.
+  function automatic logic [18:0] joined(input logic first, input logic second);
+    return 19'({first & second, first ^ second}) << 6;
+  endfunction
+
+  assign re_rows = {joined(ic_rows[4][6], qs_rows[4][6]), qs_rows[3:0], ic_rows[3:0]};
+  assign im_rows = {joined(qc_rows[4][6], is_rows[4][6]), is_rows[3:0], qc_rows[3:0]};
+
+  cpr_adder_tree #(
+    .WIDTH (19),
+    .ROWS  (9)
+  ) u_re_tree (
+    .rows    (re_rows),
+    .reduced (re_reduced)
+  );
+
+  cpr_adder_tree #(
+    .WIDTH (19),
+    .ROWS  (9)
+  ) u_im_tree (
+    .rows    (im_rows),
+    .reduced (im_reduced)
+  );
+
+  // The low three bits of both carry words are always zero and are not held.
   always_ff @(posedge stage_clk[0]) begin
-    re_low <= 16'(i_low * c + q_low * sn);
-    re_high <= 16'(i_high * c + q_high * sn);
-    im_low <= 16'(q_low * c - i_low * sn);
-    im_high <= 16'(q_high * c - i_high * sn);
+    re_sum <= re_reduced[0];
+    re_carry <= re_reduced[1][18:3];
+    im_sum <= im_reduced[0];
+    im_carry <= im_reduced[1][18:3];
   end
 
   // stage 27 + REACH: products and lane quadrant
@@ -50,8 +143,8 @@ module cpr_derotator (
   logic [1:0]         quadrant_held;
 
   always_ff @(posedge stage_clk[1]) begin
-    p_re <= 19'(re_low) + (19'(re_high) <<< 4);
-    p_im <= 19'(im_low) + (19'(im_high) <<< 4);
+    p_re <= re_sum + {re_carry, 3'b0};
+    p_im <= im_sum + {im_carry, 3'b0};
     quadrant_held <= quadrant;
   end
 

@@ -52,15 +52,42 @@ module cpr_tile
   localparam int LAST_STAGE = 28 + REACH;
 
   // reset and configuration registers
-  logic        reset_n;
-  logic        format;
-  logic [15:0] ring_inner;
-  logic [15:0] ring_outer;
-  logic [7:0]  scale_inner;
-  logic [7:0]  scale_outer;
-  logic [7:0]  weight0;
-  logic [7:0]  weight1;
-  logic [7:0]  weight2;
+  logic                  reset_n;
+  logic                  format;
+  logic [15:0]           ring_inner;
+  logic [15:0]           ring_outer;
+  logic [7:0]            scale_inner;
+  logic [7:0]            scale_outer;
+  logic [4:0][2:0]       weight_code [3];
+  logic [4:0][2:0]       weight0;
+  logic [4:0][2:0]       weight1;
+  logic [4:0][2:0]       weight2;
+
+  // Recode the weights ahead of their input register, so that the window's
+  // products start from registered Booth digits.
+  cpr_booth_code #(
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b0)
+  ) u_weight0_code (
+    .multiplier (cfg_weight0),
+    .code       (weight_code[0])
+  );
+
+  cpr_booth_code #(
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b0)
+  ) u_weight1_code (
+    .multiplier (cfg_weight1),
+    .code       (weight_code[1])
+  );
+
+  cpr_booth_code #(
+    .MULTIPLIER_BITS   (8),
+    .MULTIPLIER_SIGNED (1'b0)
+  ) u_weight2_code (
+    .multiplier (cfg_weight2),
+    .code       (weight_code[2])
+  );
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -69,9 +96,9 @@ module cpr_tile
     ring_outer <= cfg_ring_outer;
     scale_inner <= cfg_scale_inner;
     scale_outer <= cfg_scale_outer;
-    weight0 <= cfg_weight0;
-    weight1 <= cfg_weight1;
-    weight2 <= cfg_weight2;
+    weight0 <= weight_code[0];
+    weight1 <= weight_code[1];
+    weight2 <= weight_code[2];
   end
 
   // valid pipeline
@@ -175,6 +202,8 @@ module cpr_tile
   // stages 13 and 14: window
   logic signed [23:0] window_x;
   logic signed [23:0] window_y;
+  logic               window_left;
+  logic               window_y_zero;
 
   cpr_window u_window (
     .clk          (clk),
@@ -189,7 +218,9 @@ module cpr_tile
     .cfg_weight1  (weight1),
     .cfg_weight2  (weight2),
     .x            (window_x),
-    .y            (window_y)
+    .y            (window_y),
+    .left         (window_left),
+    .y_zero       (window_y_zero)
   );
 
   // stages 15 to 20: angle
@@ -199,6 +230,8 @@ module cpr_tile
     .stage_enable (valid[19:14]),
     .x            (window_x),
     .y            (window_y),
+    .left         (window_left),
+    .y_zero       (window_y_zero),
     .angle        (angle20)
   );
 

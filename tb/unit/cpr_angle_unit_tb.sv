@@ -8,11 +8,25 @@ module cpr_angle_unit_tb;
   logic [7:0]           valid_shift;
   logic [PAIR_BITS-1:0] window_input [5];
   logic [7:0]           weight [3];
+  logic [4:0][2:0]      weight_code [3];
   logic signed [23:0]   x;
   logic signed [23:0]   y;
+  logic                 left;
+  logic                 y_zero;
   logic [11:0]          angle;
 
   always #1 clk = !clk;
+
+  // the tile holds its weights as Booth digits
+  for (genvar w = 0; w < 3; w++) begin : g_weight
+    cpr_booth_code #(
+      .MULTIPLIER_BITS   (8),
+      .MULTIPLIER_SIGNED (1'b0)
+    ) u_code (
+      .multiplier (weight[w]),
+      .code       (weight_code[w])
+    );
+  end
 
   cpr_window u_window (
     .clk          (clk),
@@ -23,11 +37,13 @@ module cpr_angle_unit_tb;
     .west2        (window_input[0]),
     .east1        (window_input[3]),
     .east2        (window_input[4]),
-    .cfg_weight0  (weight[0]),
-    .cfg_weight1  (weight[1]),
-    .cfg_weight2  (weight[2]),
+    .cfg_weight0  (weight_code[0]),
+    .cfg_weight1  (weight_code[1]),
+    .cfg_weight2  (weight_code[2]),
     .x            (x),
-    .y            (y)
+    .y            (y),
+    .left         (left),
+    .y_zero       (y_zero)
   );
 
   cpr_cordic u_cordic (
@@ -36,6 +52,8 @@ module cpr_angle_unit_tb;
     .stage_enable (valid_shift[7:2]),
     .x            (x),
     .y            (y),
+    .left         (left),
+    .y_zero       (y_zero),
     .angle        (angle)
   );
 

@@ -5,6 +5,9 @@ sim/ICGx1_ASAP7_75t_L.sv
 rtl/cpr_pkg.sv
 rtl/clock_divider.sv
 rtl/clock_gate.sv
+rtl/cpr_booth_code.sv
+rtl/cpr_booth_rows.sv
+rtl/cpr_adder_tree.sv
 rtl/clock_mux.sv
 rtl/cpr_axi.sv
 rtl/cpr_block_sum.sv

@@ -104,6 +104,13 @@ def angle_vectors(rng, count):
             sums = [(0, 0)] * 5
             sums[2] = (-rng.randint(1 << 11, 1 << 20), rng.randint(0, 15))
             weights = (64, 0, 0)
+        elif n % 50 == 25:
+            # Y = 0 from a full window, so that the low bits carry into bit 10
+            weights = (1,) + tuple(rng.randint(0, 255) for _ in range(2))
+            sums = [(rng.randint(-(1 << 11), 1 << 11), rng.randint(-(1 << 11), 1 << 11)) for _ in range(5)]
+            rest_re, rest_im = model.window(sums[:2] + [(0, 0)] + sums[3:], weights)
+            x_sign = rng.choice((-1, 1))
+            sums[2] = (x_sign * rng.randint(1 << 11, 1 << 20) - rest_re, rng.randint(0, 1023) - rest_im)
         w_re, w_im = model.window(sums, weights)
         angle = model.cordic_angle(w_re, w_im)
         fields = [str(valid)] + [hex_field(value, SUM_BITS) for pair in sums for value in pair]
