@@ -51,6 +51,16 @@ that involve the SRAMs rest on their typical-only model and are estimates.
      - 0
      - 
      - 
+   * - :doc:`tile-rebalance`
+     - cpr_tile
+     - b7a0de6
+     - placement
+     - -17.1
+     - -1,947
+     - +28.6
+     - 
+     - 
+     - 
    * - :doc:`top-trial`
      - louvar_cpr
      - 05e58ec
