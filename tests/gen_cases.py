@@ -384,12 +384,25 @@ def boundary_word(rng, config, position, part, step, probes, trims):
     raise RuntimeError(f"no boundary word for position {position}")
 
 
-class OffsetModel(cpr.CprModel):
-    """The model with some block sums moved by a fixed amount."""
+class MovedModel(cpr.CprModel):
+    """The model with some block sums offset, or with one tile's ring thresholds moved."""
 
-    def __init__(self, offsets, lanes=5, keep_words=False):
-        super().__init__(lanes, keep_words)
-        self.offsets = offsets
+    def __init__(self, offsets=None, ring_tile=None, ring_move=(0, 0)):
+        super().__init__(LANES, keep_words=True)
+        self.offsets = offsets or {}
+        self.ring_tile = ring_tile
+        self.ring_move = ring_move
+
+    def _accept(self, n, inputs, config):
+        super()._accept(n, inputs, config)
+        if self.ring_tile is None:
+            return
+        inner = config.ring_inner + self.ring_move[0]
+        outer = config.ring_outer + self.ring_move[1]
+        moved = replace(config, ring=inner | outer << 16)
+        word = self.words[n]
+        for s in range(self.ring_tile * LANES, (self.ring_tile + 1) * LANES):
+            word.classes[s] = cpr.symbol_class(*word.symbols[s], moved)
 
     def _block_sums(self, word, config):
         super()._block_sums(word, config)
@@ -399,8 +412,7 @@ class OffsetModel(cpr.CprModel):
                 word.sums[t] = (word.sums[t][0] + offset[0], word.sums[t][1] + offset[1])
 
 
-def run_with_offsets(run, offsets):
-    model = OffsetModel(offsets, LANES, keep_words=True)
+def run_moved(run, model):
     by_edge = {}
     for write in run.writes:
         by_edge.setdefault(write.edge, []).append(write)
@@ -410,9 +422,19 @@ def run_with_offsets(run, offsets):
     return model
 
 
+def check_rings_show(run, first, last):
+    """Moving either ring threshold of any one tile by 256 must change the words first to last."""
+    indices = range(first + LATENCY - 1, last + LATENCY)
+    for tile in range(cpr.TILES):
+        for move in ((256, 0), (-256, 0), (0, 256), (0, -256)):
+            model = run_moved(run, MovedModel(ring_tile=tile, ring_move=move))
+            if all(run.model.outputs[i] == model.outputs[i] for i in indices):
+                fail(run, f"ring thresholds moved by {move} in tile {tile} do not show at the output")
+
+
 def check_offsets_show(run, offsets):
     """Each offset must change the output words around its block, and nothing else."""
-    model = run_with_offsets(run, offsets)
+    model = run_moved(run, MovedModel(offsets))
     regions = {}
     for cycle, tile in offsets:
         words = [cycle] + ([cycle - 1] if tile < 2 else []) + ([cycle + 1] if tile > cpr.TILES - 3 else [])
@@ -478,6 +500,7 @@ def build_qam_zero():
 
     # Put points just inside the middle ring on every lane. They add nothing
     # here, but would turn the estimate if a ring threshold moved by one.
+    rings_start = run.next_cycle
     above_inner = ring_points(config.ring_inner, config.ring_outer, SYMBOLS, False)
     below_outer = ring_points(config.ring_inner, config.ring_outer, SYMBOLS, True)
     for w in range(SYMBOLS):
@@ -495,6 +518,7 @@ def build_qam_zero():
         start = run.next_cycle
         run.words(channel, 2)
         run.overwrite(start, {w: below_inner[w], (w + SYMBOLS // 2) % SYMBOLS: above_outer[w]})
+    rings_end = run.next_cycle
     run.words(channel, 10)
 
     # Scales with nonzero low nibbles, then words of middle-ring points where
@@ -520,6 +544,7 @@ def build_qam_zero():
     check_common(run)
     check_exact(run, skip=turned)
     check_counters(run, (0, 0, 0))
+    check_rings_show(run, rings_start, rings_end)
     check_offsets_show(run, offsets)
     return run
 
