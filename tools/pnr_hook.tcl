@@ -6,3 +6,31 @@
 # threshold step in ASAP7, which kept SLVT under 35% of the placed cells
 # where the price alone let it reach 40%.
 set_opt_config -area_per_period 10 -limit_sizing_leakage 7
+
+# Keep the buffer of every port through all repairs. Sign-off asks for one
+# at each port that switches, and without this setup repair took 14 of the
+# tile's wb_wrap_in buffers out and hung their loads on the port.
+set_opt_config -keep_port_buffers 1
+
+proc level_sets {name} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" && $::env($name)}
+}
+
+# A level that sets REPAIR_REACHABLE repairs the ends within reach even
+# where a few cannot meet.
+if {[level_sets REPAIR_REACHABLE]} {
+    set_opt_config -close_reachable 1
+}
+
+# The timer gives no clock reconvergence credit at the reference pin of a
+# port delay, so port paths read 20 to 30 ps worse than at sign-off and
+# repair passes them by. A level that sets NOMINAL_CLOCK_PATHS times its
+# clock network without derates in the layout stages, which removes the
+# error, and asks its repairs for margins in place of the derate that its
+# register paths lose.
+if {[level_sets NOMINAL_CLOCK_PATHS]} {
+    foreach side {-early -late} {
+        set_timing_derate $side -clock -cell_delay 1.0
+        set_timing_derate $side -clock -net_delay 1.0
+    }
+}
