@@ -42,20 +42,33 @@ SYNTH_DONT_USE := $(DONT_USE_COMMON) SDF* ICG*
 FLOW_DONT_USE := $(DONT_USE_COMMON) ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
 TAP_CELL := TAPCELL_ASAP7_75t_L
+FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# Stages that a level's settings may leave out, and repair that stops at
+# the worst end unless the level asks for more.
+GLOBAL_ROUTE_SCRIPTS ?=
+FILL_SCRIPTS ?=
+REPAIR_REACHABLE ?= 0
+NOMINAL_CLOCK_PATHS ?= 0
+SETUP_MARGIN ?= 0
+HOLD_MARGIN ?= 5
 
 # Values that scripts read from the environment.
 export LEVEL TOP OUT PLATFORM_DIR PLACE_SITE LEFS LIBS_SS LIBS_FF LIBS_TT TAP_CELL
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PLACE_DENSITY
 export SCAN_CHAINS CLOCK_BUFFERS SDC_FUNC SDC_SHIFT THREADS
-export FLOW_DONT_USE
+export FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE NOMINAL_CLOCK_PATHS SETUP_MARGIN HOLD_MARGIN
 
 # Settings that every stage digest records beside the files.
-DIGEST_SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) DIE=$(DIE_WIDTH)x$(DIE_HEIGHT) \
+DIGEST_SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) DIE=$(DIE_WIDTH)x$(DIE_HEIGHT) \
   MARGIN=$(CORE_MARGIN_X)x$(CORE_MARGIN_Y) LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
   DENSITY=$(PLACE_DENSITY) TAPS=$(TAP_DISTANCE) CHAINS=$(SCAN_CHAINS) LEAK=$(LEAK_PRICE) \
-  EFFORT=$(SYNTH_EFFORT) VT=$(VT_FLAVOURS) LIBS=$(notdir $(LIBS_SS) $(LIBS_FF))
+  EFFORT=$(SYNTH_EFFORT) VT=$(VT_FLAVOURS) REACHABLE=$(REPAIR_REACHABLE) NOMINAL=$(NOMINAL_CLOCK_PATHS) \
+  MARGINS=$(SETUP_MARGIN)/$(HOLD_MARGIN) LIBS=$(notdir $(LIBS_SS) $(LIBS_FF))
 
 # The digest of a stage's inputs is rewritten only when their content
 # differs, so a stage reruns on new content and never on a touched date.
@@ -65,11 +78,13 @@ define write_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-COMMON_INPUTS := Makefile tools/tools.mk $(LEVEL_CONFIG)
-RUN_STAGE := flow/common/run_stage.tcl flow/common/open_design.tcl $(PNR_HOOK)
+# A macro's views count as inputs of every stage, so new tile views redo the top.
+COMMON_INPUTS := Makefile tools/tools.mk $(LEVEL_CONFIG) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
+RUN_STAGE := flow/common/run_stage.tcl flow/common/open_design.tcl flow/common/stage_wires.tcl $(PNR_HOOK)
 
-.PHONY: all synth floorplan pins scan_swap global_place scan_stitch place cts route \
-  abstract check check-selftest picture signoff-early versions clean FORCE
+.PHONY: all synth floorplan pins scan_swap global_place scan_stitch place cts global_route \
+  route fill gds abstract check check-selftest picture route-picture signoff-early signoff-level versions \
+  clean FORCE
 all: place abstract check
 
 FORCE:
@@ -93,7 +108,11 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages. Each starts from the database of the stage before it
 # and saves its own; an empty script list passes the database on.
-# Arguments: name, input, scripts, corners, further inputs.
+# Arguments: name, input, scripts, corners, further inputs, threads.
+# Stages behind the tree read the constraints with it built, and those
+# behind detailed routing are timed on extracted wires.
+stage_wires = $(if $(filter route fill,$(1)),extracted,$(if $(filter global_route,$(1)),global,placement))
+
 define layout_stage
 $(OUT)/$(1)/inputs.sha: FORCE $(2) $(3) $(RUN_STAGE) $(SDC_FUNC) $(COMMON_INPUTS) $(5)
 	$$(write_digest)
@@ -101,8 +120,9 @@ $(OUT)/$(1)/inputs.sha: FORCE $(2) $(3) $(RUN_STAGE) $(SDC_FUNC) $(COMMON_INPUTS
 $(OUT)/$(1)/$(1).odb: $(OUT)/$(1)/inputs.sha
 	@echo "stage $(1): $(TOP)"
 	@STAGE=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ STAGE_SCRIPTS="$(3)" STAGE_CORNERS="$(4)" \
-	  STAGE_SDC=$(SDC_FUNC) STAGE_HOOK=$(PNR_HOOK) CLOCK_TREE_BUILT=$(if $(filter route,$(1)),1,0) \
-	  $(PNR) $(PNR_LOG) $(OUT)/$(1)/$(1).log flow/common/run_stage.tcl \
+	  STAGE_SDC=$(SDC_FUNC) STAGE_HOOK=$(PNR_HOOK) STAGE_WIRES=$(call stage_wires,$(1)) \
+	  CLOCK_TREE_BUILT=$(if $(filter global_route route fill,$(1)),1,0) \
+	  $(call pnr_with,$(or $(6),$(THREADS))) $(PNR_LOG) $(OUT)/$(1)/$(1).log flow/common/run_stage.tcl \
 	  > $(OUT)/$(1)/stdout.log 2>&1 || { tail -40 $(OUT)/$(1)/$(1).log; exit 1; }
 	@test -s $$@
 endef
@@ -113,7 +133,9 @@ $(eval $(call layout_stage,global_place,$(OUT)/scan_swap/scan_swap.odb,$(GLOBAL_
 $(eval $(call layout_stage,scan_stitch,$(OUT)/global_place/global_place.odb,$(SCAN_STITCH_SCRIPTS),ss))
 $(eval $(call layout_stage,place,$(OUT)/scan_stitch/scan_stitch.odb,$(PLACE_SCRIPTS),ss))
 $(eval $(call layout_stage,cts,$(OUT)/place/place.odb,$(CTS_SCRIPTS),ss ff))
-$(eval $(call layout_stage,route,$(OUT)/cts/cts.odb,$(ROUTE_SCRIPTS),ss ff))
+$(eval $(call layout_stage,global_route,$(OUT)/cts/cts.odb,$(GLOBAL_ROUTE_SCRIPTS),ss ff))
+$(eval $(call layout_stage,route,$(OUT)/global_route/global_route.odb,$(ROUTE_SCRIPTS),ss ff,,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,fill,$(OUT)/route/route.odb,$(FILL_SCRIPTS),ss ff))
 
 floorplan: $(OUT)/floorplan/floorplan.odb
 pins: floorplan
@@ -123,22 +145,47 @@ global_place: $(OUT)/global_place/global_place.odb
 scan_stitch: $(OUT)/scan_stitch/scan_stitch.odb
 place: $(OUT)/place/place.odb
 cts: $(OUT)/cts/cts.odb
+global_route: $(OUT)/global_route/global_route.odb
 route: $(OUT)/route/route.odb
+fill: $(OUT)/fill/fill.odb
+
+# GDS
+# The final DEF is streamed with the cells' own layouts. Cells that may
+# stay empty, such as register files with no drawn view, match GDS_ALLOW_EMPTY.
+GDS_FILE := $(OUT)/gds/$(TOP).gds
+GDS_ALLOW_EMPTY ?=
+MACRO_GDS ?=
+
+$(OUT)/gds/inputs.sha: FORCE $(OUT)/fill/fill.odb flow/common/merge_gds.py $(MACRO_GDS) $(COMMON_INPUTS)
+	$(write_digest)
+
+$(GDS_FILE): $(OUT)/gds/inputs.sha
+	@echo "gds: $(TOP)"
+	@GDS_DEF=$(OUT)/fill/fill.def GDS_FILE=$@ GDS_TECH=$(LAYER_TECH) GDS_LEFS="$(LEFS)" \
+	  GDS_CELLS="$(CELL_GDS) $(MACRO_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  klayout -zz -r flow/common/merge_gds.py > $(OUT)/gds/merge.log 2>&1 || { tail -20 $(OUT)/gds/merge.log; exit 1; }
+	@tail -3 $(OUT)/gds/merge.log
+
+gds: $(GDS_FILE)
 
 # abstract views
 # Each Liberty view is written in a session with one corner loaded, so the
-# fast view never takes the slow clock-to-output.
+# fast view never takes the slow clock-to-output. The views keep the
+# constraints' derates on the clock network too, whatever the layout
+# stages use.
 ABSTRACT_DB := $(OUT)/$(ABSTRACT_FROM)/$(ABSTRACT_FROM).odb
 ABSTRACT_SCRIPT := flow/common/abstract.tcl
 
-$(OUT)/abstract/inputs.sha: FORCE $(ABSTRACT_DB) $(ABSTRACT_SCRIPT) flow/common/open_design.tcl $(SDC_FUNC) $(COMMON_INPUTS)
+$(OUT)/abstract/inputs.sha: FORCE $(ABSTRACT_DB) $(ABSTRACT_SCRIPT) flow/common/open_design.tcl \
+  flow/common/stage_wires.tcl $(SDC_FUNC) $(COMMON_INPUTS)
 	$(write_digest)
 
 $(OUT)/abstract/$(TOP).lef: $(OUT)/abstract/inputs.sha
 	@echo "abstract: $(TOP)"
 	@for corner in ss tt ff; do \
 	  STAGE=abstract STAGE_INPUT=$(ABSTRACT_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(SDC_FUNC) \
-	    ABSTRACT_DIR=$(OUT)/abstract CLOCK_TREE_BUILT=$(if $(filter cts route,$(ABSTRACT_FROM)),1,0) \
+	    ABSTRACT_DIR=$(OUT)/abstract STAGE_WIRES=$(call stage_wires,$(ABSTRACT_FROM)) NOMINAL_CLOCK_PATHS=0 \
+	    CLOCK_TREE_BUILT=$(if $(filter cts global_route route fill,$(ABSTRACT_FROM)),1,0) \
 	    $(PNR) $(PNR_LOG) $(OUT)/abstract/$$corner.log $(ABSTRACT_SCRIPT) \
 	    > $(OUT)/abstract/stdout_$$corner.log 2>&1 || { tail -30 $(OUT)/abstract/$$corner.log; exit 1; }; \
 	done
@@ -169,9 +216,24 @@ $(PICTURE_FILE): $(CHECK_DEF) flow/common/picture.py
 
 picture: $(PICTURE_FILE)
 
+# routed picture, wires by layer
+ROUTE_PICTURE := $(OUT)/route/picture.png
+
+$(ROUTE_PICTURE): $(OUT)/route/route.odb flow/common/picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(OUT)/route/route.def PICTURE_FILE=$@ PICTURE_WIRES=1 \
+	  PICTURE_TECH=$(LAYER_TECH) klayout -zz -r flow/common/picture.py
+
+route-picture: $(ROUTE_PICTURE)
+
 # early sign-off of constraints and taps on the placed layout
 signoff-early: $(CHECK_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(CHECK_DEF) --out $(OUT)/signoff_early
+
+# Whole sign-off of the routed level. It takes a while: run one at a time.
+SIGNOFF_JOBS ?= 4
+
+signoff-level: $(OUT)/fill/fill.odb $(GDS_FILE)
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(OUT)/signoff_full
 
 # Stage targets for either level, such as make place-louvar_cpr.
 %-cpr_tile:
@@ -189,3 +251,6 @@ print-%:
 
 clean:
 	rm -rf $(OUT)
+
+# Targets over both levels, own checks and hand-off views stand in mk/.
+include $(sort $(wildcard mk/*.mk))

@@ -31,6 +31,11 @@ set inputs [get_ports {rst_n tile_index[*] in_valid in_data[*] cfg_* dly_data[*]
     eb_sum1_in[*] eb_sum2_in[*] eb_angle_in[*] eb_wrap_in[*] wb_sum1_in[*] wb_sum2_in[*] wb_wrap_in[*]
     scan_in[*]}]
 set_input_delay {*}$outside -max $port_share $inputs
-set_input_delay {*}$outside -min 0 $inputs
+
+# Every input comes from a register at the edge in shift as in functional
+# use, whose clock to output at FF is 15 or more. The scan flops keep their
+# hold checks on D while scan_en is high, so an input bound of 0 would ask
+# for hold buffers on functional inputs that shift never uses.
+set_input_delay {*}$outside -min 15 $inputs
 set_output_delay {*}$outside -max $port_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -10,7 +10,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CHECKS = ROOT / "build" / "checks"
+# Working files and views, under the repository unless CHECKS_DIR is absolute.
+CHECKS = ROOT / (os.environ.get("CHECKS_DIR") or "build/checks")
 PROGRESS = ("export:", "flat design:", "clock tree:", "tile paths:")
 STAGES = ("fill", "route", "global_route", "cts")
 

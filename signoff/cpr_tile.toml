@@ -12,8 +12,25 @@ sdc = ["constraints/cpr_tile.shift.sdc"]
 
 [files]
 synth = "build/cpr_tile/synth/cpr_tile.v"
-def = "build/cpr_tile/route/route.def"
+def = "build/cpr_tile/fill/fill.def"
 gds = "build/cpr_tile/gds/cpr_tile.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no test logic of its own; scan_en opens its clock gates, and the port stays for the row's common pin plan"
+
+# tile_index is a strap and the wrap slots are on clk, but both carry a
+# set_max_delay, which the search takes for an asynchronous input.
+[[crossing]]
+scheme = "static"
+from = ["tile_index"]
+reason = "tied to each copy's own constant at the top; never switches in use"
+
+[[crossing]]
+scheme = "other"
+from = ["eb_wrap_in", "wb_wrap_in"]
+reason = "wrap slots driven on clk by a register of another tile or of the middle channel; the set_max_delay only bounds the slot's real arrival at its last tile, derived in the tile's SDC"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -81,7 +98,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 20.0]
+input_pct = [0.3, 20.0]
 output_pct = [0.0, 20.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

@@ -12,7 +12,7 @@ sdc = ["constraints/louvar_cpr.shift.sdc"]
 
 [files]
 synth = "build/louvar_cpr/synth/louvar_cpr.v"
-def = "build/louvar_cpr/route/route.def"
+def = "build/louvar_cpr/fill/fill.def"
 gds = "build/louvar_cpr/gds/louvar_cpr.gds"
 
 [[macro]]
@@ -31,3 +31,16 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's scan flops and chains 8 to 11 are added after the floorplan; the RTL ties those scan outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch behind the divider register, added by the scan stitch in the chain that the divider starts (chain 9 or 10, as placement falls). The divider is clocked from the first levels of the tree, so the latch, open while clk is low, hands its bit to the next flop half a cycle later"
+
+[[timing.offset]]
+name = ["u_feeder.word_*"]
+reason = "the symbol input registers are clocked about 40 ps ahead of the mean arrival at the fast corner on purpose. Their inputs may change at the mean arrival, and the early edge keeps their hold without buffers"
+
+[[timing.offset]]
+name = ["u_clock_divider.divided*"]
+reason = "the divider register is clocked from the first levels of the tree, about 300 ps ahead of the mean, so that axi_clk reaches the AXI registers beside the core clock's. Its only port path is its scan input"

@@ -21,7 +21,7 @@ close $handle
 set ::env(STAGE_SDC) $view_sdc
 
 source flow/common/open_design.tcl
-estimate_parasitics -placement
+source flow/common/stage_wires.tcl
 
 proc prepend_line {path line} {
     set handle [open $path]

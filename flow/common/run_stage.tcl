@@ -16,7 +16,7 @@ write_def [file rootname $::env(STAGE_OUTPUT)].def
 write_verilog [file rootname $::env(STAGE_OUTPUT)].v
 
 # Report area, cells by threshold flavour and, once cells are placed,
-# timing on estimated wires.
+# timing on the stage's wires.
 report_design_area > $stage_dir/area.rpt
 set block [ord::get_db_block]
 array set flavours {}
@@ -37,11 +37,26 @@ foreach inst [$block getInsts] {
     if {[$inst isPlaced]} { incr placed }
 }
 if {$placed > [llength [$block getInsts]] / 2} {
-    estimate_parasitics -placement
+    source flow/common/stage_wires.tcl
+
+    # The first three lines keep the form that scripts/check_flow.py reads.
     report_worst_slack -max > $stage_dir/timing.rpt
     report_tns >> $stage_dir/timing.rpt
     report_worst_slack -min >> $stage_dir/timing.rpt
+    set handle [open $stage_dir/timing.rpt a]
+    puts $handle "wires $::env(STAGE_WIRES)"
+    puts $handle "clock_derates [expr {[env_or NOMINAL_CLOCK_PATHS 0] ? "nominal" : "constraints"}]"
+    foreach corner $::env(STAGE_CORNERS) {
+        # A session with one corner names it default.
+        set scene [expr {[llength $::env(STAGE_CORNERS)] > 1 ? [list -corner $corner] : {}}]
+        puts $handle [format "corner %s setup worst %.2f tns %.2f hold worst %.2f tns %.2f" $corner \
+            [worst_slack -max {*}$scene] [total_negative_slack -max {*}$scene] \
+            [worst_slack -min {*}$scene] [total_negative_slack -min {*}$scene]]
+    }
+    close $handle
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 1 >> $stage_dir/timing.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
         -fields {fanout capacitance slew} -digits 1 >> $stage_dir/timing.rpt
 }
 puts "stage $stage: saved $::env(STAGE_OUTPUT)"

@@ -35,10 +35,12 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Flops that stay plain have no place in a chain.
+# Flops that stay plain have no place in a chain. Blocks, such as the tiles
+# and register files of the top, scan their flops inside or not at all.
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} continue
     if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
         lappend plain "[$inst getName] ([$master getName])"
     }

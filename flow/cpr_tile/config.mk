@@ -14,8 +14,15 @@
 #   TAP_DISTANCE, PLACE_DENSITY, SCAN_CHAINS
 #   SYNTH_EFFORT, LEAK_PRICE, SLVT_SHARE_MAX              synthesis settings
 #   FLOORPLAN_SCRIPTS, SCAN_SWAP_SCRIPTS, GLOBAL_PLACE_SCRIPTS,
-#   SCAN_STITCH_SCRIPTS, PLACE_SCRIPTS, CTS_SCRIPTS, ROUTE_SCRIPTS
-#                       scripts that each stage sources, in order
+#   SCAN_STITCH_SCRIPTS, PLACE_SCRIPTS, CTS_SCRIPTS, GLOBAL_ROUTE_SCRIPTS,
+#   ROUTE_SCRIPTS, FILL_SCRIPTS
+#                       scripts that each stage sources, in order; ROUTE_SCRIPTS
+#                       is the detailed route
+#   REPAIR_REACHABLE    1 to repair the ends within reach where others cannot meet
+#   NOMINAL_CLOCK_PATHS 1 to time the clock network without derates in the layout stages
+#   SETUP_MARGIN, HOLD_MARGIN                             repair margins in ps
+#   MACRO_GDS, GDS_ALLOW_EMPTY                            optional, layouts of macros
+#                       and the cells that may stay empty in the GDS
 #   ABSTRACT_FROM       stage whose database gives the LEF and Liberty views
 #   UTIL_TARGET, UTIL_TOLERANCE, PIN_RULES                targets of the floorplan check
 #   PICTURE_GROUPS      instance name prefixes that the placement picture colours
@@ -71,8 +78,22 @@ GLOBAL_PLACE_SCRIPTS := $(FLOW_DIR)/global_place.tcl
 SCAN_STITCH_SCRIPTS := flow/common/scan_stitch.tcl
 PLACE_SCRIPTS := $(FLOW_DIR)/place.tcl
 CTS_SCRIPTS := $(FLOW_DIR)/cts.tcl
-ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl
-ABSTRACT_FROM := place
+GLOBAL_ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl
+ROUTE_SCRIPTS := $(FLOW_DIR)/route.tcl $(ROUTED_REPAIR) flow/common/route_report.tcl
+FILL_SCRIPTS := $(FLOW_DIR)/fill.tcl flow/common/route_report.tcl
+ABSTRACT_FROM := route
+
+# repair
+# Port paths read 20 to 30 ps worse in the layout stages than at sign-off,
+# so repair goes on past the ends that cannot meet, and the stages time the
+# clock network without derates. The margins stand in for what the derates
+# cost at sign-off on the branches of the tree that two registers do not
+# share: about 10 ps on register paths, and up to 15 ps of hold on inputs,
+# which sign-off takes early at the reference pin and late at the register.
+REPAIR_REACHABLE := 1
+NOMINAL_CLOCK_PATHS := 1
+SETUP_MARGIN := 10
+HOLD_MARGIN := 15
 
 # placement picture
 PICTURE_GROUPS := g_lane[0] g_lane[1] g_lane[2] g_lane[3] g_lane[4] u_block_sum u_exchange \

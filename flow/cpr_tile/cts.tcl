@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 
 # repair
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -5,8 +5,8 @@ global_route -congestion_report_file [file dirname $::env(STAGE_OUTPUT)]/congest
 
 # repair on routed estimates
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

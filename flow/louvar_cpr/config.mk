@@ -81,27 +81,49 @@ FEED_PITCH := 40.0
 
 # scan
 # Chains 0 to 7 cross the tiles in the RTL, and the top stitches its own
-# flops into the four chains after them.
+# flops into the four chains after them. The divider register is clocked
+# from the first levels of the tree, so it starts its chain behind a lockup
+# latch.
 SCAN_CHAINS := 4
 SCAN_FIRST_CHAIN := 8
+SCAN_LOCKUP_FLOPS := u_clock_divider.divided*
+SCAN_OUT_BUFFER_LEVEL := centre
 
 # placement
 PLACE_DENSITY := 0.60
 
+# clock tree
+# The symbol input registers get a subtree of their own that clocks them
+# INPUT_CLOCK_EARLY ps ahead of the other registers at the fast corner.
+INPUT_REGISTERS := u_feeder.word_*
+INPUT_CLOCK_EARLY := 60
+
+# repair
+# Hold is repaired to HOLD_MARGIN ps at global routing and again, on the
+# ends that miss, after detailed routing.
+HOLD_MARGIN := 2
+
 export WEST_COLUMN EAST_COLUMN SOUTH_STRIP NORTH_STRIP TILE_CHANNEL TILE_CHANNEL_MAX
 export SRAM_MASTER SRAM_GAP SRAM_KEEPOUT M7_STRAP_WIDTH M7_STRAP_PITCH FEED_PITCH
-export SCAN_FIRST_CHAIN
+export SCAN_FIRST_CHAIN SCAN_LOCKUP_FLOPS SCAN_OUT_BUFFER_LEVEL INPUT_REGISTERS INPUT_CLOCK_EARLY
 
 # stages
 FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl \
   $(FLOW_DIR)/power.tcl
-SCAN_SWAP_SCRIPTS := $(FLOW_DIR)/scan_swap.tcl
+SCAN_SWAP_SCRIPTS := flow/common/scan_swap.tcl
 GLOBAL_PLACE_SCRIPTS := $(FLOW_DIR)/global_place.tcl
-SCAN_STITCH_SCRIPTS := $(FLOW_DIR)/scan_stitch.tcl
+SCAN_STITCH_SCRIPTS := flow/common/scan_stitch.tcl
 PLACE_SCRIPTS := $(FLOW_DIR)/place.tcl
-CTS_SCRIPTS := $(FLOW_DIR)/cts.tcl
-ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl
+CTS_SCRIPTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/input_report.tcl
+GLOBAL_ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/input_report.tcl
+ROUTE_SCRIPTS := $(FLOW_DIR)/route.tcl flow/common/route_report.tcl
+FILL_SCRIPTS := $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/input_report.tcl flow/common/route_report.tcl
 ABSTRACT_FROM := place
+
+# GDS
+# The register file has no drawn view in the kit and stays an empty cell.
+MACRO_GDS := build/cpr_tile/gds/cpr_tile.gds
+GDS_ALLOW_EMPTY := $(SRAM_MASTER)
 
 # floorplan check
 # No utilization is specified for the top; the band holds its strips near

@@ -33,6 +33,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] register file clock pins held back"
 
+# symbol input registers
+set input_registers {}
+foreach inst [$block getInsts] {
+    if {![string match $::env(INPUT_REGISTERS) [$inst getName]]} continue
+    lappend input_registers $inst
+    [$inst findITerm CLK] disconnect
+}
+if {![llength $input_registers]} { error "cts: no register matches $::env(INPUT_REGISTERS)" }
+puts "cts: [llength $input_registers] symbol input register clock pins held back"
+
 # tree
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf BUFx16f_ASAP7_75t_L \
     -max_skew 25 -max_sink_slew 50
@@ -43,7 +53,9 @@ set_propagated_clock [all_clocks]
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]] || [string match u_axi.* [$inst getName]]} continue
-    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} continue
+    set driver [driver_of $clock_net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set leaf [$driver getInst]
     set parent [driver_of [[$leaf findITerm A] getNet]]
@@ -51,6 +63,176 @@ foreach inst [$block getInsts] {
     dict set leaves [$leaf getName] [list {*}[centre [$leaf getBBox]] [[[$parent getInst] findITerm A] getNet]]
 }
 if {![dict size $leaves]} { error "cts: no leaf buffers of the core clock" }
+
+# symbol input clock subtrees
+# The symbol inputs may change right at the tree's mean arrival, so with the
+# 5% derates on a tree of about 500 ps their registers missed hold by 30 to
+# 50 ps and took over 2,000 hold buffers. They are clocked INPUT_CLOCK_EARLY
+# ahead of the other registers at the fast corner instead. The input paths
+# have over 200 ps of setup slack to give, but the paths onward into the
+# tiles lose the hold that the inputs gain. So the registers under each tile
+# get a subtree of their own, hung on the branch that clocks that tile, and
+# the common clock path of those paths stays long.
+proc rise_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc sta_pin {iterm} {
+    get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
+}
+
+proc mean_clock_pin_arrival {insts corner} {
+    set sum 0.0
+    foreach inst $insts {
+        set sum [expr {$sum + [rise_arrival [sta_pin [$inst findITerm CLK]] $corner]}]
+    }
+    expr {$sum / [llength $insts]}
+}
+
+# Group the registers by the tile above them.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cpr_tile"} { lappend tiles $inst }
+}
+set groups [dict create]
+foreach inst $input_registers {
+    set x [lindex [centre [$inst getBBox]] 0]
+    set nearest ""
+    foreach tile $tiles {
+        set distance [expr {abs([lindex [centre [$tile getBBox]] 0] - $x)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $tile] }
+    }
+    dict lappend groups [lindex $nearest 1] $inst
+}
+
+# Build each subtree under a root at its registers' centre, fed from the
+# clock port for now.
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set roots {}
+set index 0
+dict for {tile members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+        lassign [centre [$inst getBBox]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set root [odb::dbInst_create $block $root_master input_clock_root_$index]
+    set net [odb::dbNet_create $block input_clock_$index]
+    $net setSigType CLOCK
+    [$root findITerm A] connect [[$block findBTerm clk] getNet]
+    [$root findITerm Y] connect $net
+    foreach inst $members {
+        [$inst findITerm CLK] connect $net
+    }
+    $root setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $root setPlacementStatus PLACED
+    lappend roots [list $root $tile $members]
+    incr index
+}
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -max_skew 25 -max_sink_slew 50 \
+    -clk_nets [lmap entry $roots { [[[lindex $entry 0] findITerm Y] getNet] getName }]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure each subtree's own delay, then take the roots off the clock port,
+# whose wire to all of them slows the whole tree, before the other
+# registers' mean is taken.
+set roots [lmap entry $roots {
+    lassign $entry root tile members
+    set delay [expr {[mean_clock_pin_arrival $members ff] - [rise_arrival [sta_pin [$root findITerm A]] ff]}]
+    list $root $tile $members $delay
+}]
+foreach entry $roots {
+    [[lindex $entry 0] findITerm A] disconnect
+}
+estimate_parasitics -placement
+
+set other_registers {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match u_axi.* [$inst getName]]} continue
+    if {[string match $::env(INPUT_REGISTERS) [$inst getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+    lappend other_registers $inst
+}
+set target [expr {[mean_clock_pin_arrival $other_registers ff] - $::env(INPUT_CLOCK_EARLY)}]
+
+# Hang each root on the net above its tile's clock pin, and size it, so
+# that its registers come nearest the target. The three nets whose arrival
+# with the subtree's own delay comes nearest are tried with every clock
+# buffer, behind none, one or two BUFx4, because the steps between the
+# tree's levels reach 50 ps.
+proc hang_root {root steps net count master_name} {
+    foreach inst [list $root {*}$steps] {
+        if {[[$inst findITerm A] getNet] ne "NULL"} { [$inst findITerm A] disconnect }
+    }
+    set feed $net
+    foreach step [lrange $steps 0 [expr {$count - 1}]] {
+        [$step findITerm A] connect $feed
+        set feed [[$step findITerm Y] getNet]
+    }
+    [$root findITerm A] connect $feed
+    $root swapMaster [[ord::get_db] findMaster $master_name]
+}
+
+set step_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $roots {
+    lassign $entry root tile members delay
+    set above {}
+    set net [[$tile findITerm clk] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        lappend above [list [rise_arrival [sta_pin $driver] ff] $net]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![llength $above]} { error "cts: no clock buffer above [$tile getName]" }
+
+    set steps {}
+    foreach order {0 1} {
+        set step [odb::dbInst_create $block $step_master input_clock_step_${index}_$order]
+        set step_net [odb::dbNet_create $block input_step_clock_${index}_$order]
+        $step_net setSigType CLOCK
+        [$step findITerm Y] connect $step_net
+        $step setLocation {*}[$root getLocation]
+        $step setPlacementStatus PLACED
+        lappend steps $step
+    }
+
+    set ranked [lsort -real -index 0 [lmap entry $above {
+        list [expr {abs([lindex $entry 0] + $delay - $target)}] [lindex $entry 1]
+    }]]
+    set best ""
+    foreach entry [lrange $ranked 0 2] {
+        foreach count {0 1 2} {
+            foreach master_name $::env(CLOCK_BUFFERS) {
+                hang_root $root $steps [lindex $entry 1] $count $master_name
+                estimate_parasitics -placement
+                set miss [expr {[mean_clock_pin_arrival $members ff] - $target}]
+                if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
+                    set best [list $miss [lindex $entry 1] $count $master_name]
+                }
+            }
+        }
+    }
+    lassign $best miss net count master_name
+    hang_root $root $steps $net $count $master_name
+    foreach step [lrange $steps $count end] {
+        set step_net [[$step findITerm Y] getNet]
+        odb::dbInst_destroy $step
+        odb::dbNet_destroy $step_net
+    }
+    puts [format "cts: %d input registers under %s on %s, root %s behind %d BUFx4, %.1f ps off the aim at ff" \
+        [llength $members] [$tile getName] [$net getName] $master_name $count $miss]
+    incr index
+}
+estimate_parasitics -placement
 
 # Each register file gets a clock buffer of its own beside its clock pins,
 # fed from the net two levels above the nearest leaf buffer. Its edge then

@@ -10,7 +10,28 @@ global_route -congestion_report_file [file dirname $::env(STAGE_OUTPUT)]/congest
 # repair on routed estimates
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+
+# scan shift hold
+# In shift the clock mux feeds the AXI registers from clk, a clock path that
+# functional timing never sees, so the scan paths are repaired once more with
+# test_mode and scan_en held high. Only the scan inputs are repaired in this
+# pass. The router's timer still checks the flops' D pins, which the scan
+# enable has deselected, and the other ends would only be padded again to the
+# margin. The routed repair, which keeps the same margin, runs in functional
+# mode alone.
+set other_ends [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
+foreach pin [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "direction == input"] {
+    if {![string match scan_in* [get_property $pin lib_pin_name]]} { lappend other_ends $pin }
+}
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_false_path -hold -to $other_ends
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+unset_path_exceptions -hold -to $other_ends
+set_case_analysis 0 [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -8,6 +8,40 @@ set_dont_touch [get_nets -of_objects [get_pins u_clock_divider.u_clock_buffer/A]
 # port buffers
 buffer_ports -inputs -outputs
 
+# test_mode repeaters
+# test_mode runs from the west edge along the whole row to every tile, and
+# neither buffer_ports nor repair touches a net that case analysis holds
+# constant. A chain of buffers, one under each tile's pin, keeps its edges
+# within the slew limit.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set test_net [[$block findBTerm test_mode] getNet]
+set tile_pins {}
+foreach iterm [$test_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "cpr_tile"} {
+        lappend tile_pins [list [[$iterm getBBox] xMin] $iterm]
+    }
+}
+if {![llength $tile_pins]} { error "place: test_mode reaches no tile" }
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set feed $test_net
+set index 0
+foreach entry [lsort -integer -index 0 $tile_pins] {
+    lassign $entry x iterm
+    set repeater [odb::dbInst_create $block $repeater_master test_mode_repeater_$index]
+    set net [odb::dbNet_create $block test_mode_chain_$index]
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $repeater setLocation $x [expr {[[$iterm getBBox] yMin] - 3 * $dbu}]
+    $repeater setPlacementStatus PLACED
+    $repeater setDoNotTouch 1
+    set feed $net
+    incr index
+}
+puts "place: test_mode reaches the tiles through $index repeaters"
+
 # Spread again around the port and scan output buffers.
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
