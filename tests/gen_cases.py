@@ -384,6 +384,49 @@ def boundary_word(rng, config, position, part, step, probes, trims):
     raise RuntimeError(f"no boundary word for position {position}")
 
 
+# Words that put Y = 0 beside a negative X at tile 0, with the low ten bits
+# of the Y sum at 1000 under these weights. The zero test takes the carry out
+# of those bits from the window's two carry-save words, which split 1000 as
+# 0x3C0 + 0x028 here, so that a wrong bit 5 of the first word carries into bit 10.
+ZERO_Y_WEIGHT = 0x00020A64
+ZERO_Y_WORDS = ({0: (-16, -7)}, {0: (-8, 15)}, {0: (-16, -12)}, {0: (-17, -7), LANES: (-20, 11)})
+
+
+def tile_window(previous, word, following, tile):
+    zero = [(0, 0)] * cpr.TILES
+    row = (previous.sums if previous else zero) + word.sums + (following.sums if following else zero)
+    return cpr.window(row[cpr.TILES + tile - 2:cpr.TILES + tile + 3], word.weights)
+
+
+def turned_angle(w_re, w_im):
+    """The angle with a zero Y after the fold of a negative X taken as negative in the first step."""
+    x = w_re >> 10
+    if x >= 0 or w_im >> 10 != 0:
+        return cpr.cordic_angle(w_re, w_im)
+    x, y, z = -x, -x, 32768 - cpr.CORDIC_STEPS[0]
+    for i, step in enumerate(cpr.CORDIC_STEPS[1:], 1):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + step
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - step
+    return ((z + 8) >> 4) % 4096
+
+
+class TurnedModel(cpr.CprModel):
+    """The model with the first step of tile 0 turned where Y is zero, in some cycles."""
+
+    def __init__(self, cycles):
+        super().__init__(LANES, keep_words=True)
+        self.cycles = set(cycles)
+
+    def _angles(self, word, config):
+        super()._angles(word, config)
+        if word.cycle in self.cycles:
+            window = tile_window(self.words.get(word.cycle - 1), word, self.words.get(word.cycle + 1), 0)
+            word.angles[0] = turned_angle(*window)
+            word.fine[0] = cpr.fine_phase(word.angles[0])
+
+
 class MovedModel(cpr.CprModel):
     """The model with some block sums offset, or with one tile's ring thresholds moved."""
 
@@ -448,6 +491,20 @@ def check_offsets_show(run, offsets):
             fail(run, f"an offset of the block sum of cycle {key[0]} tile {key[1]} does not show at the output")
 
 
+def check_zero_y(run, cycles):
+    """Tile 0 must see Y = 0 from a low sum of 992 or more with X < 0, and the turned step must show at the output."""
+    words = run.model.finished
+    for k in cycles:
+        w_re, w_im = tile_window(words.get(k - 1), words[k], words.get(k + 1), 0)
+        if w_im >> 10 != 0 or w_im % 1024 < 992 or w_re >= 0:
+            fail(run, f"window of tile 0 in cycle {k} is ({w_re}, {w_im}), not Y = 0 from 992 up with X < 0")
+    model = run_moved(run, TurnedModel(cycles))
+    for k in cycles:
+        index = k + LATENCY - 1
+        if model.outputs[index] == run.model.outputs[index]:
+            fail(run, f"a turned first step at tile 0 in cycle {k} does not show at the output")
+
+
 # runs
 
 def build_workload():
@@ -476,10 +533,25 @@ def build_qpsk_zero():
     channel = Channel(12, pilot_plan=plan)
     run.power_up()
     run.words(channel, words)
+
+    # Then words with Y = 0 at tile 0. The gap keeps the WEIGHT write clear of
+    # the windows of the last channel words, whose output must stay exact.
+    start = run.next_cycle
+    run.gap(16)
+    run.write(run.axi_edge_from(start + 8), cpr.ADDR_WEIGHT, ZERO_Y_WEIGHT)
+    zero_y = []
+    for points in ZERO_Y_WORDS:
+        symbols = [(0, 0)] * SYMBOLS
+        for position, point in points.items():
+            symbols[position] = point
+        zero_y.append(run.next_cycle)
+        run.crafted(symbols)
+
     finish(run)
     check_common(run)
     check_exact(run)
     check_counters(run, (0, 0, 0))
+    check_zero_y(run, zero_y)
     pairs = set()
     decided = sorted((w for w in run.model.finished.values() if w.pilot_error is not None), key=lambda w: w.cycle)
     for first, second in zip(decided, decided[1:]):
