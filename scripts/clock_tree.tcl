@@ -48,6 +48,12 @@ foreach clock [all_clocks] {
             set reason macro
         } elseif {[get_full_name $cell] in $dividers} {
             set reason divider
+        } elseif {![get_property $clock is_generated]} {
+            # The timer also lists the registers of a divided clock under
+            # its master, which reaches them only through the divider.
+            foreach other [get_property $pin clocks] {
+                if {[get_property $other is_generated]} { set reason generated }
+            }
         }
         if {$reason ne ""} {
             puts $result "excluded $name [get_full_name $pin] [arrival $pin] $reason"
