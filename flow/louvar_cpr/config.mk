@@ -95,8 +95,10 @@ PLACE_DENSITY := 0.60
 # clock tree
 # The symbol input registers get a subtree of their own that clocks them
 # INPUT_CLOCK_EARLY ps ahead of the other registers at the fast corner.
+# At 60 they came 155 ps ahead of the latest register at the slow corner,
+# over the 120 ps of skew that a clock may have, so they take 45.
 INPUT_REGISTERS := u_feeder.word_*
-INPUT_CLOCK_EARLY := 60
+INPUT_CLOCK_EARLY := 45
 
 # repair
 # Hold is repaired to HOLD_MARGIN ps at global routing and again, on the

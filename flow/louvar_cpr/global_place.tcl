@@ -91,9 +91,18 @@ set reach [expr {round(15 * $dbu)}]
 lappend fences [fence slip_counters [list [expr {$middle - $reach}] [expr {$row_top + round(2 * $dbu)}] \
     [expr {$middle + $reach}] [expr {$row_top + round(8 * $dbu)}]] {u_slip.slip_plus* u_slip.slip_minus* u_slip.slip_half* u_slip.clear_seen* u_axi.slip_clear*}]
 
+# configuration broadcast
+# The second broadcast stage drives all eight tiles, up to 300 um each way,
+# and its place on that net matters to nothing but timing. Left free it
+# drifts west towards the first stage and leaves the far tiles 450 um away,
+# so it is held in the middle of the south strip and fixed there below.
+set spread [expr {round(15 * $dbu)}]
+lappend fences [fence config_broadcast [list [expr {$middle - $spread}] [$core yMin] \
+    [expr {$middle + $spread}] [expr {$row_bottom - $halo}]] {u_config.south_middle*}]
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# divided clock source
+# fixed sources
 # The divider register, the inverter to its clock buffer, the buffer and the
 # clock mux are fixed where the fence put them. Later placement would pull
 # them towards the reset pin in the middle of the south edge and string
@@ -111,13 +120,16 @@ lappend source_cells $clock_buffer
 foreach iterm [[[$clock_buffer findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { lappend source_cells [$iterm getInst] }
 }
-# The register stays open to the scan stitch and the tree, the gates are
+foreach inst [$block getInsts] {
+    if {[string match {u_config.south_middle*} [$inst getName]]} { lappend source_cells $inst }
+}
+# The registers stay open to the scan stitch and the tree, the gates are
 # kept from repair as well.
 foreach inst $source_cells {
     $inst setPlacementStatus FIRM
     if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
 }
-puts "global place: [llength $source_cells] cells of the divided clock source fixed"
+puts "global place: [llength $source_cells] cells of the divided clock source and the broadcast stage fixed"
 
 # lift the fences
 foreach group $fences {
