@@ -1,5 +1,5 @@
 # Louvar-CPR tile master: sign-off configuration
-include = "signoff/cpr_tile.limits.toml"
+include = ["signoff/cpr_tile.limits.toml", "signoff/cpr_tile.power.toml"]
 design = "designs/cpr_tile.json"
 
 [[mode]]
