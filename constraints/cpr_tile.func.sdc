@@ -84,6 +84,13 @@ set_output_delay {*}$outside -max $exchange_out [get_ports {eb_wrap_out[*] wb_wr
 # of that spread, so the bound gives back the other half, 10 ps. This is
 # no new budget: the segment still sums to 495 at the last tile.
 set tree_spread_half 10
+
+# Layout stages that time the clock network without derates see no spread
+# on these paths, so there the bound gives back none and takes off the
+# half that sign-off charges, to ask the same of the layout as sign-off.
+if {[info exists ::env(NOMINAL_CLOCK_PATHS)] && $::env(NOMINAL_CLOCK_PATHS)} {
+    set tree_spread_half -10
+}
 set wrap_arrival [expr {$register_out + 4 * $channel + 3 * $pass}]
 set wrap_to_register [expr {$period - $wrap_arrival + $wrap_in + $tree_spread_half}]
 set_max_delay $wrap_to_register -from [get_ports {eb_wrap_in[*] wb_wrap_in[*]}] -to [all_registers -data_pins]
