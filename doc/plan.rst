@@ -292,6 +292,11 @@ The worst wrap segment thus uses 495 ps plus about 45 ps of setup and
 uncertainty, inside the period. The abutting exchanges cross one channel
 and have over 300 ps to spare.
 
+A tile drives its own wrap slots by ORing its word into the bus, because
+those slots reach it as zero: the ends of the row are tied low and no
+tile upstream drives them. The pass through a tile is then one gate
+between its two port buffers.
+
 Power
 -----
 

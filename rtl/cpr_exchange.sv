@@ -76,11 +76,14 @@ module cpr_exchange
   assign wb_sum2_out = wb_sum1_in;
 
   // drive own wrap slots and pass the others on
-  assign eb_wrap_out = {tile_second ? block_sum : eb_slot1,
-                        tile_first ? block_sum : eb_slot0};
-  assign wb_wrap_out = {tile_last ? fine_phase : wb_slot2,
-                        tile_sixth ? block_sum : wb_slot1,
-                        tile_last ? block_sum : wb_slot0};
+  // A slot reaches the tile that drives it as zero, because the row's ends
+  // are tied low and no tile upstream drives it. The tile ORs its word in,
+  // which leaves one gate on the pass between the port buffers.
+  assign eb_wrap_out = {eb_slot1 | (block_sum & {PAIR_BITS{tile_second}}),
+                        eb_slot0 | (block_sum & {PAIR_BITS{tile_first}})};
+  assign wb_wrap_out = {wb_slot2 | (fine_phase & {10{tile_last}}),
+                        wb_slot1 | (block_sum & {PAIR_BITS{tile_sixth}}),
+                        wb_slot0 | (block_sum & {PAIR_BITS{tile_last}})};
 
   // stage 10: neighbor inputs, westbound wraps for tiles 0 and 1
   logic [PAIR_BITS-1:0] center10;
