@@ -96,14 +96,16 @@ PLACE_DENSITY := 0.60
 # The symbol input registers get a subtree of their own that clocks them
 # INPUT_CLOCK_EARLY ps ahead of the other registers at the fast corner.
 # At 60 they came 155 ps ahead of the latest register at the slow corner,
-# over the 120 ps of skew that a clock may have, so they take 45.
+# over the 120 ps of skew that a clock may have, and at 45 119 ps, so they
+# take 40 and hold repair covers the rest.
 INPUT_REGISTERS := u_feeder.word_*
-INPUT_CLOCK_EARLY := 45
+INPUT_CLOCK_EARLY := 40
 
 # repair
 # Hold is repaired to HOLD_MARGIN ps at global routing and again, on the
-# ends that miss, after detailed routing.
-HOLD_MARGIN := 2
+# ends under it, after detailed routing. Sign-off's own extraction read the
+# symbol inputs up to 8 ps worse than the router's at a margin of 2.
+HOLD_MARGIN := 10
 
 export WEST_COLUMN EAST_COLUMN SOUTH_STRIP NORTH_STRIP TILE_CHANNEL TILE_CHANNEL_MAX
 export SRAM_MASTER SRAM_GAP SRAM_KEEPOUT M7_STRAP_WIDTH M7_STRAP_PITCH FEED_PITCH

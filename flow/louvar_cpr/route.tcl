@@ -17,10 +17,11 @@ if {$antennas > 0} {
 puts "route: no antenna violations"
 
 # repair on extracted wires
-# Only the ends that miss are repaired, and the change is routed again, for
-# up to three rounds while an end misses. The router's own routed repair
-# keeps a reserve of about 7 ps on every end, which took the top from 1,800
-# to over 3,000 hold buffers to mend 7 to 30 ends that missed by a few ps.
+# Only the ends under the margins are repaired, and the change is routed
+# again, for up to three rounds while an end stays under them. The router's
+# own routed repair keeps a reserve of about 7 ps on every end, which took
+# the top from 1,800 to over 3,000 hold buffers to mend 7 to 30 ends that
+# missed by a few ps.
 proc extract_wires {} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 }
@@ -30,7 +31,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "route: round %d, setup %.2f ps, hold %.2f ps" $round $setup $hold]
-    if {$setup >= 0 && $hold >= 0} break
+    if {$setup >= 0 && $hold >= $::env(HOLD_MARGIN)} break
 
     global_route -start_incremental
     repair_timing -setup
