@@ -44,3 +44,15 @@ reason = "the symbol input registers are clocked about 40 ps ahead of the mean a
 [[timing.offset]]
 name = ["u_clock_divider.divided*"]
 reason = "the divider register is clocked from the first levels of the tree, about 300 ps ahead of the mean, so that axi_clk reaches the AXI registers beside the core clock's. Its only port path is its scan input"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every AXI response is OKAY, as the interface specifies: an address without a register reads as zero and ignores writes, so the slave has no error to report"
+
+# scan_in carries a false path for setup in functional mode, which the
+# search takes for an asynchronous input.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan data reach only the scan inputs of flops, which functional mode never selects with scan_en held low; the shift mode times scan_in against the shift clock"
