@@ -115,7 +115,9 @@ First review
      - minor
      - The top is fed at the DSP's feed points on its highest straps, and the
        tile at the crossings of the top's M7 straps.
-     - sign-off ``ir`` at both levels (first full pass, not run yet)
+     - sign-off ``ir`` at both levels: the tile reads 0.67%; the top's
+       check takes macro currents at M1 nodes and stays open (see the
+       pending list)
    * - 14
      - A divider balanced with the core registers puts ``axi_clk`` about
        200 ps late against its 765 ps insertion target.

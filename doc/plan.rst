@@ -309,3 +309,39 @@ for each rail on a 40 um grid (75 for each rail), and reaches each tile at
 the crossings of the top's M7 straps with its M6 straps. The drop of 3%
 per rail is shared out as 2.0% in the top and 1.0% in the tile, because
 the two drops add. Each SRAM is taken at 2.5 mW.
+
+The tile's own check takes its feed points from the copy that leaves a
+point farthest from its nearest VDD crossing (``u_tile[7]``, 12.0 um), as
+``make tile-power-sources`` writes them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0752c94. A later change needs a reason from a
+report, a review finding or a failing test, and that reason goes into its
+commit message.
+
+The outline figures at the freeze come from the first full pass (see the
+run record of that name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tile cells at synthesis
+     - 33,809
+   * - placed tile area (scan flops, clock gates, taps and port buffers in)
+     - 5,433 um2
+   * - core for 68% utilization
+     - 7,990 um2
+   * - tile outline
+     - 64.8 x 129.6 um (core 62.64 x 127.44 um, 7,983 um2), 68.1% placed
+   * - tile pitch, with the 9.072 um channel
+     - 73.872 um
+   * - top outline
+     - 612.576 x 184.95 um
+
+The placed area needs 7 um2 more core than the trial outline gives, which
+is under one row, so the tile keeps its outline and the top, which is
+derived from the tile's width and height, keeps its own.
