@@ -1,11 +1,15 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table, and
-:doc:`checks-first` gives the first figures of the project's own checks. Slacks
-are at SS with 5% OCV and 20 ps setup uncertainty (hold at SS and FF from
+Every run that decided something has a record beside this table,
+:doc:`checks-first` gives the first figures of the project's own checks,
+and :doc:`first-full-pass` takes both levels to GDS and sign-off.
+``signoff.csv`` holds the figures that the last whole sign-off run of
+each level recorded. Slacks are at SS with 5% OCV and 20 ps setup uncertainty (hold at SS and FF from
 the clock tree on). Placement and clock-tree figures use estimated wires;
-global-route figures use the router's estimates; none is extracted. Figures
+global-route figures use the router's estimates, and detailed-route
+figures extracted wires; all are the router's own, and the hold column
+there is the worse of SS and FF. Figures
 that involve the SRAMs rest on their typical-only model and are estimates.
 
 .. list-table::
@@ -91,3 +95,23 @@ that involve the SRAMs rest on their typical-only model and are estimates.
      - 0
      - 
      - 
+   * - :doc:`first-full-pass`
+     - cpr_tile
+     - 0752c94
+     - detailed route
+     - -17.0
+     - -1,077
+     - +15.1
+     - 0
+     - 0
+     - 5,815
+   * - :doc:`first-full-pass`
+     - louvar_cpr
+     - 194b50a
+     - detailed route
+     - +26.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 72,963 (with the tiles and register files)

@@ -15,3 +15,19 @@ cpr_tile,setup_slack_ns,0.000558
 cpr_tile,synth_cells,33809
 cpr_tile,timed_endpoints,22874
 cpr_tile,wire_length_um,166590
+louvar_cpr,bench_lanes,5
+louvar_cpr,bench_latency_cycles,33
+louvar_cpr,bench_symbols_per_cycle,40
+louvar_cpr,cell_area_um2,3059.64
+louvar_cpr,core_area_um2,111578
+louvar_cpr,die_area_um2,113296
+louvar_cpr,excepted_endpoints,12
+louvar_cpr,exceptions,17
+louvar_cpr,full_rate,0
+louvar_cpr,hold_slack_ns,0.001948
+louvar_cpr,period_ns,0.666667
+louvar_cpr,power_mw,133.919
+louvar_cpr,setup_slack_ns,0.028447
+louvar_cpr,synth_cells,11075
+louvar_cpr,timed_endpoints,22848
+louvar_cpr,wire_length_um,415153
