@@ -21,3 +21,16 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0                 # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# outline, fixed at the RTL freeze
+# The core for 68% utilization of the frozen tile is 7,990 um2, which gives a
+# die of 64.8 x 129.6 um, one wide by two tall.
+[[goal]]
+figure = "die_area_um2"
+max = 8400
+
+[[goal]]
+figure = "tile_aspect"          # one wide by two tall
+value = "height_um / width_um"
+min = 1.99
+max = 2.01

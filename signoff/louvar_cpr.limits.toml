@@ -92,3 +92,10 @@ min = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# outline, fixed at the RTL freeze
+# Eight tiles of 64.8 um at channels under 10 um, the west column, and the
+# south and north strips give a die of 612.576 x 184.95 um.
+[[goal]]
+figure = "die_area_um2"
+max = 113300
