@@ -1,0 +1,2 @@
+# valid21 stuck at 1 in the enable's select
+s/^  assign previous_enable = tile_first ? valid21 : valid20;$/  assign previous_enable = tile_first ? 1'b1 : valid20;/
