@@ -46,6 +46,7 @@ own-checks:
 	$(call run_step,check-clock-tree); \
 	$(call run_step,flat-timing); \
 	$(call run_step,scan-shift); \
+	$(call run_step,check-tile-models); \
 	$(call report_steps,own checks)
 
 own-checks-selftest:
@@ -54,6 +55,7 @@ own-checks-selftest:
 	$(call run_step,check-clock-tree-selftest); \
 	$(call run_step,flat-timing-selftest); \
 	$(call run_step,scan-shift-selftest); \
+	$(call run_step,check-tile-models-selftest); \
 	$(call report_steps,own check self-tests)
 
 # hold buffer and SLVT shares

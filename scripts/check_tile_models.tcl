@@ -1,0 +1,102 @@
+# Port paths of the tile for the model check
+
+set result $::env(MODEL_PATHS)
+set corner $::env(MODEL_CORNER)
+
+# design at one corner
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(MODEL_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(MODEL_DB)
+
+# The port delays count from a register's clock pin once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(MODEL_SPEF)
+
+# Stop on a driver with loads that the parasitics leave out. The unused
+# outputs of adders, which have no net, are listed as well and pass.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unused 0
+foreach line [split $annotation \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} continue
+    set pattern [string map {\[ \\\[ \] \\\]} $line]
+    set driver [get_pins -quiet $pattern]
+    if {![llength $driver]} { set driver [get_ports -quiet $pattern] }
+    if {[llength $driver] != 1} { error "model paths: unparsed annotation line '$line'" }
+    set net [get_property $driver net]
+    if {$net ne "NULL" && [llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                                           [get_ports -quiet -of_objects $net]]]} {
+        error "model paths: $line drives loads without parasitics"
+    }
+    incr unused
+}
+puts "model paths: $corner, $unused unannotated drivers without loads"
+
+set clock_names {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_names [get_name $source] }
+}
+
+set handle [open $result w]
+puts $handle "# model paths of [current_design] at $corner"
+foreach name $clock_names {
+    puts $handle "# clock $name"
+}
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    puts $handle "# port [get_name $port] $direction"
+    switch -- $direction {
+        input { lappend inputs $port }
+        output { lappend outputs $port }
+        power - ground {}
+        default { error "model paths: port [get_name $port] is $direction" }
+    }
+}
+close $handle
+
+proc report {head args} {
+    set handle [open $::result a]
+    puts $handle "# report $head"
+    close $handle
+    report_checks {*}$args -format json -digits 4 >> $::result
+}
+
+# Paths from each data input to every endpoint, the worst to each, and
+# from each input to every output by the edge at the output.
+set limit 1000000
+foreach port $inputs {
+    set name [get_name $port]
+    if {$name in $clock_names} continue
+    foreach edge {rise fall} {
+        foreach delay {max min} {
+            report "from $name $edge $delay" -${edge}_from $port -path_delay $delay \
+                -group_path_count $limit -endpoint_path_count 1
+            report "through $name $edge $delay" -from $port -${edge}_to [all_outputs] -path_delay $delay \
+                -group_path_count $limit -endpoint_path_count 1
+        }
+    }
+}
+
+# Paths from the registers to each output.
+foreach port $outputs {
+    set name [get_name $port]
+    foreach edge {rise fall} {
+        foreach delay {max min} {
+            report "to $name $edge $delay" -from [all_registers -clock_pins] -${edge}_to $port \
+                -path_delay $delay -group_path_count 1
+        }
+    }
+}
+
+set handle [open $result a]
+puts $handle "# end"
+close $handle
+puts "model paths: $corner, [llength $inputs] inputs and [llength $outputs] outputs in $result"
