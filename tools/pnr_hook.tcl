@@ -21,16 +21,3 @@ proc level_sets {name} {
 if {[level_sets REPAIR_REACHABLE]} {
     set_opt_config -close_reachable 1
 }
-
-# The timer gives no clock reconvergence credit at the reference pin of a
-# port delay, so port paths read 20 to 30 ps worse than at sign-off and
-# repair passes them by. A level that sets NOMINAL_CLOCK_PATHS times its
-# clock network without derates in the layout stages, which removes the
-# error, and asks its repairs for margins in place of the derate that its
-# register paths lose.
-if {[level_sets NOMINAL_CLOCK_PATHS]} {
-    foreach side {-early -late} {
-        set_timing_derate $side -clock -cell_delay 1.0
-        set_timing_derate $side -clock -net_delay 1.0
-    }
-}
