@@ -52,7 +52,6 @@ CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_
 GLOBAL_ROUTE_SCRIPTS ?=
 FILL_SCRIPTS ?=
 REPAIR_REACHABLE ?= 0
-NOMINAL_CLOCK_PATHS ?= 0
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 5
 
@@ -61,13 +60,13 @@ export LEVEL TOP OUT PLATFORM_DIR PLACE_SITE LEFS LIBS_SS LIBS_FF LIBS_TT TAP_CE
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PLACE_DENSITY
 export SCAN_CHAINS CLOCK_BUFFERS SDC_FUNC SDC_SHIFT THREADS
-export FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE NOMINAL_CLOCK_PATHS SETUP_MARGIN HOLD_MARGIN
+export FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE SETUP_MARGIN HOLD_MARGIN
 
 # Settings that every stage digest records beside the files.
 DIGEST_SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) DIE=$(DIE_WIDTH)x$(DIE_HEIGHT) \
   MARGIN=$(CORE_MARGIN_X)x$(CORE_MARGIN_Y) LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
   DENSITY=$(PLACE_DENSITY) TAPS=$(TAP_DISTANCE) CHAINS=$(SCAN_CHAINS) LEAK=$(LEAK_PRICE) \
-  EFFORT=$(SYNTH_EFFORT) VT=$(VT_FLAVOURS) REACHABLE=$(REPAIR_REACHABLE) NOMINAL=$(NOMINAL_CLOCK_PATHS) \
+  EFFORT=$(SYNTH_EFFORT) VT=$(VT_FLAVOURS) REACHABLE=$(REPAIR_REACHABLE) \
   MARGINS=$(SETUP_MARGIN)/$(HOLD_MARGIN) LIBS=$(notdir $(LIBS_SS) $(LIBS_FF))
 
 # The digest of a stage's inputs is rewritten only when their content
@@ -80,7 +79,8 @@ endef
 
 # A macro's views count as inputs of every stage, so new tile views redo the top.
 COMMON_INPUTS := Makefile tools/tools.mk $(LEVEL_CONFIG) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
-RUN_STAGE := flow/common/run_stage.tcl flow/common/open_design.tcl flow/common/stage_wires.tcl $(PNR_HOOK)
+RUN_STAGE := flow/common/run_stage.tcl flow/common/open_design.tcl flow/common/output_references.tcl \
+  flow/common/stage_wires.tcl $(PNR_HOOK)
 
 .PHONY: all synth floorplan pins scan_swap global_place scan_stitch place cts global_route \
   route fill gds abstract check check-selftest picture route-picture signoff-early signoff-level versions \
@@ -184,7 +184,7 @@ $(OUT)/abstract/$(TOP).lef: $(OUT)/abstract/inputs.sha
 	@echo "abstract: $(TOP)"
 	@for corner in ss tt ff; do \
 	  STAGE=abstract STAGE_INPUT=$(ABSTRACT_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(SDC_FUNC) \
-	    ABSTRACT_DIR=$(OUT)/abstract STAGE_WIRES=$(call stage_wires,$(ABSTRACT_FROM)) NOMINAL_CLOCK_PATHS=0 \
+	    ABSTRACT_DIR=$(OUT)/abstract STAGE_WIRES=$(call stage_wires,$(ABSTRACT_FROM)) \
 	    CLOCK_TREE_BUILT=$(if $(filter cts global_route route fill,$(ABSTRACT_FROM)),1,0) \
 	    $(PNR) $(PNR_LOG) $(OUT)/abstract/$$corner.log $(ABSTRACT_SCRIPT) \
 	    > $(OUT)/abstract/stdout_$$corner.log 2>&1 || { tail -30 $(OUT)/abstract/$$corner.log; exit 1; }; \

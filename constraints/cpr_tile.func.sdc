@@ -35,17 +35,13 @@ set pass 95
 
 # derate on the tile's tree
 # The budgets stay as the row's floorplan gives them. Every port delay
-# counts from the clock pin that at_mean_arrival picks, taken late where
-# data leave it and early where they arrive, and the 5% derates open about
-# 20 to 30 ps between the two on the 190 ps tree at SS. Sign-off gives the
-# part of the tree that both ends of a port path share back as clock
-# reconvergence credit. A feedthrough, whose ends share that pin, pays
-# nothing, and a register's port path pays only the branch that it does
-# not share with the pin, which it pays in the row as well. So the port
-# delays take no derate allowance. Note that the router's timer gives no
-# such credit, so there every port path reads 20 to 30 ps worse than at
-# sign-off. Read at sign-off, the wrap feedthroughs with both port buffers
-# meet their 95 at SS with about 2 ps to spare, so the pass budget stays.
+# counts from the clock pin that at_mean_arrival picks. Sign-off's timer
+# takes that pin on the side of the check, late for setup and early for
+# hold, at inputs and outputs alike. A feedthrough then pays no derate on
+# the tree, and a register's port path pays only the spread between its
+# own branch and the pin's, which it pays in the row as well. So the port
+# delays take no derate allowance. The layout stages read output delays
+# the same way (flow/common/output_references.tcl).
 
 # neighbor exchange, west and east
 # A neighbor's register reaches this edge after register_out and one
@@ -84,13 +80,6 @@ set_output_delay {*}$outside -max $exchange_out [get_ports {eb_wrap_out[*] wb_wr
 # of that spread, so the bound gives back the other half, 10 ps. This is
 # no new budget: the segment still sums to 495 at the last tile.
 set tree_spread_half 10
-
-# Layout stages that time the clock network without derates see no spread
-# on these paths, so there the bound gives back none and takes off the
-# half that sign-off charges, to ask the same of the layout as sign-off.
-if {[info exists ::env(NOMINAL_CLOCK_PATHS)] && $::env(NOMINAL_CLOCK_PATHS)} {
-    set tree_spread_half -10
-}
 set wrap_arrival [expr {$register_out + 4 * $channel + 3 * $pass}]
 set wrap_to_register [expr {$period - $wrap_arrival + $wrap_in + $tree_spread_half}]
 set_max_delay $wrap_to_register -from [get_ports {eb_wrap_in[*] wb_wrap_in[*]}] -to [all_registers -data_pins]

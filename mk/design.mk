@@ -4,7 +4,7 @@ DESIGN_STAGE ?= fill
 DESIGN_CHECKS := $(OUT)/checks/design.txt
 
 $(OUT)/checks/design_inputs.sha: FORCE $(OUT)/$(DESIGN_STAGE)/$(DESIGN_STAGE).odb flow/common/design_checks.tcl \
-  flow/common/open_design.tcl $(SDC_FUNC) $(COMMON_INPUTS)
+  flow/common/open_design.tcl flow/common/output_references.tcl $(SDC_FUNC) $(COMMON_INPUTS)
 	$(write_digest)
 
 $(DESIGN_CHECKS): $(OUT)/checks/design_inputs.sha

@@ -34,6 +34,10 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
 }
 
 # constraints
+# Layout stages read output delays as sign-off does; views take them as given.
+if {[env_or STAGE ""] ni {"" abstract}} {
+    source flow/common/output_references.tcl
+}
 if {[env_or CLOCK_TREE_BUILT 0]} {
     set ::clock_tree_built 1
 }

@@ -45,7 +45,6 @@ if {$placed > [llength [$block getInsts]] / 2} {
     report_worst_slack -min >> $stage_dir/timing.rpt
     set handle [open $stage_dir/timing.rpt a]
     puts $handle "wires $::env(STAGE_WIRES)"
-    puts $handle "clock_derates [expr {[env_or NOMINAL_CLOCK_PATHS 0] ? "nominal" : "constraints"}]"
     foreach corner $::env(STAGE_CORNERS) {
         # A session with one corner names it default.
         set scene [expr {[llength $::env(STAGE_CORNERS)] > 1 ? [list -corner $corner] : {}}]

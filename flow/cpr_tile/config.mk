@@ -19,7 +19,6 @@
 #                       scripts that each stage sources, in order; ROUTE_SCRIPTS
 #                       is the detailed route
 #   REPAIR_REACHABLE    1 to repair the ends within reach where others cannot meet
-#   NOMINAL_CLOCK_PATHS 1 to time the clock network without derates in the layout stages
 #   SETUP_MARGIN, HOLD_MARGIN                             repair margins in ps
 #   MACRO_GDS, GDS_ALLOW_EMPTY                            optional, layouts of macros
 #                       and the cells that may stay empty in the GDS
@@ -84,16 +83,14 @@ FILL_SCRIPTS := $(FLOW_DIR)/fill.tcl flow/common/route_report.tcl
 ABSTRACT_FROM := route
 
 # repair
-# Port paths read 20 to 30 ps worse in the layout stages than at sign-off,
-# so repair goes on past the ends that cannot meet, and the stages time the
-# clock network without derates. The margins stand in for what the derates
-# cost at sign-off on the branches of the tree that two registers do not
-# share: about 10 ps on register paths, and up to 15 ps of hold on inputs,
-# which sign-off takes early at the reference pin and late at the register.
+# The wrap slots' bound leaves a few ends that repair cannot meet, so it
+# goes on past them. The layout stages time as sign-off does, and the
+# margins cover what is left between the two: the router's timer picks
+# another reference register for the port delays and extracts its own
+# wires, which read the wrap slots' ends up to 5 ps apart.
 REPAIR_REACHABLE := 1
-NOMINAL_CLOCK_PATHS := 1
-SETUP_MARGIN := 10
-HOLD_MARGIN := 15
+SETUP_MARGIN := 5
+HOLD_MARGIN := 5
 
 # placement picture
 PICTURE_GROUPS := g_lane[0] g_lane[1] g_lane[2] g_lane[3] g_lane[4] u_block_sum u_exchange \

@@ -17,3 +17,8 @@ if {$antennas > 0} {
     error "route: $antennas antenna violations left, see $stage_dir/antenna.rpt"
 }
 puts "route: no antenna violations"
+
+# wires for the routed repair
+# Extract once here, so that the output delays that follow a reference pin
+# are shifted by the spread on the routed tree before the repair.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
