@@ -230,10 +230,12 @@ signoff-early: $(CHECK_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(CHECK_DEF) --out $(OUT)/signoff_early
 
 # Whole sign-off of the routed level. It takes a while: run one at a time.
+# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 signoff-level: $(OUT)/fill/fill.odb $(GDS_FILE)
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(OUT)/signoff_full
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(OUT)/signoff_full
 
 # Stage targets for either level, such as make place-louvar_cpr.
 %-cpr_tile:

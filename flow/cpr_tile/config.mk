@@ -84,13 +84,16 @@ ABSTRACT_FROM := route
 
 # repair
 # The wrap slots' bound leaves a few ends that repair cannot meet, so it
-# goes on past them. The layout stages time as sign-off does, and the
-# margins cover what is left between the two: the router's timer picks
+# goes on past them. The layout stages time as sign-off does, and the setup
+# margin covers what is left between the two: the router's timer picks
 # another reference register for the port delays and extracts its own
-# wires, which read the wrap slots' ends up to 5 ps apart.
+# wires, which read the wrap slots' ends up to 5 ps apart. Hold is repaired
+# to 15 ps, so that the paths into the tile take their hold inside it. The
+# tile's hold buffers then stay near 3% of its area, and the top, whose
+# share is nearer its limit, pads fewer of the paths into the tiles.
 REPAIR_REACHABLE := 1
 SETUP_MARGIN := 5
-HOLD_MARGIN := 5
+HOLD_MARGIN := 15
 
 # placement picture
 PICTURE_GROUPS := g_lane[0] g_lane[1] g_lane[2] g_lane[3] g_lane[4] u_block_sum u_exchange \
