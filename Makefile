@@ -83,7 +83,7 @@ RUN_STAGE := flow/common/run_stage.tcl flow/common/open_design.tcl flow/common/o
   flow/common/stage_wires.tcl $(PNR_HOOK)
 
 .PHONY: all synth floorplan pins scan_swap global_place scan_stitch place cts global_route \
-  route fill gds abstract check check-selftest picture route-picture signoff-early signoff-level versions \
+  route fill gds abstract check check-selftest picture route-picture gds-picture signoff-early signoff-level versions \
   clean FORCE
 all: place abstract check
 
@@ -224,6 +224,15 @@ $(ROUTE_PICTURE): $(OUT)/route/route.odb flow/common/picture.py
 	  PICTURE_TECH=$(LAYER_TECH) klayout -zz -r flow/common/picture.py
 
 route-picture: $(ROUTE_PICTURE)
+
+# picture of the merged GDS, macros' own layouts in place
+GDS_PICTURE := $(OUT)/gds/picture.png
+
+$(GDS_PICTURE): $(GDS_FILE) flow/common/picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_GDS=$(GDS_FILE) PICTURE_FILE=$@ PICTURE_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  klayout -zz -r flow/common/picture.py
+
+gds-picture: $(GDS_PICTURE)
 
 # early sign-off of constraints and taps on the placed layout
 signoff-early: $(CHECK_DEF)
