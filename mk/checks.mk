@@ -38,7 +38,7 @@ report_steps = if [ -n "$$failed" ]; then echo "$(1): FAIL in"; \
 
 .PHONY: own-checks own-checks-selftest check-shares check-shares-selftest level-shares level-shares-selftest \
   check-clock-tree check-clock-tree-selftest flat-timing flat-timing-selftest scan-shift scan-shift-selftest \
-  level-scan-shift level-scan-shift-selftest
+  level-scan-shift level-scan-shift-selftest four-state
 
 own-checks:
 	+@failed=""; \
@@ -47,6 +47,8 @@ own-checks:
 	$(call run_step,flat-timing); \
 	$(call run_step,scan-shift); \
 	$(call run_step,check-tile-models); \
+	$(call run_step,ir-check); \
+	$(call run_step,four-state); \
 	$(call report_steps,own checks)
 
 own-checks-selftest:
@@ -56,6 +58,7 @@ own-checks-selftest:
 	$(call run_step,flat-timing-selftest); \
 	$(call run_step,scan-shift-selftest); \
 	$(call run_step,check-tile-models-selftest); \
+	$(call run_step,ir-check-selftest); \
 	$(call report_steps,own check self-tests)
 
 # hold buffer and SLVT shares
@@ -123,3 +126,10 @@ level-scan-shift:
 
 level-scan-shift-selftest:
 	@$(call run_check,$(CHECKS_DIR)/scan_$(LEVEL)_selftest.txt,tools/scan_shift.sh $(SCAN_ARGS) --selftest)
+
+# four-state simulation of the RTL
+# No control output may be unknown after the resets of the case.
+FOUR_STATE_CASE ?= reset_both
+
+four-state:
+	@$(call run_check,$(CHECKS_DIR)/four_state.txt,tools/four_state.sh $(FOUR_STATE_CASE))
