@@ -6,6 +6,11 @@
 IR_DIR := $(CHECKS_DIR)/ir
 IR_STAGE ?= fill
 IR_DEF ?= $(BUILD_ROOT)/louvar_cpr/$(IR_STAGE)/$(IR_STAGE).def
+# IR_GRID_DEF takes the supply wiring from another DEF of the same die, such
+# as a floorplan with a new grid, and the cells from IR_DEF. Give that
+# floorplan's feed points in IR_SOURCES too.
+IR_GRID_DEF ?=
+IR_SOURCES ?= signoff/louvar_cpr.power.toml
 IR_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD_ROOT)/cpr_tile/abstract/cpr_tile.lef
 
 # power
@@ -28,8 +33,8 @@ IR_TILE_REPORT ?= $(BUILD_ROOT)/cpr_tile/signoff_full/report.json
 IR_TILE_DROP ?= 0.67
 IR_TILE_DROP_SOURCE ?= the tile's sign-off run fed at the top's M7 crossings (First full pass, round 3)
 
-IR_ARGS = --def $(IR_DEF) --lefs "$(IR_LEFS)" --tech-lef $(TECH_LEF) --rc $(PLATFORM_DIR)/setRC.tcl \
-  --sources signoff/louvar_cpr.power.toml --limits signoff/louvar_cpr.limits.toml --block-limit-pct 3.0 \
+IR_ARGS = --def $(IR_DEF) $(if $(IR_GRID_DEF),--grid-def $(IR_GRID_DEF)) --lefs "$(IR_LEFS)" --tech-lef $(TECH_LEF) --rc $(PLATFORM_DIR)/setRC.tcl \
+  --sources $(IR_SOURCES) --limits signoff/louvar_cpr.limits.toml --block-limit-pct 3.0 \
   --supply 0.7 --tile-master cpr_tile --tile-mw $(IR_TILE_MW) --tile-mw-source "$(IR_TILE_SOURCE)" \
   --regfile-master fakeregfile_64x64 --regfile-mw $(IR_REGFILE_MW) --regfile-mw-source "$(IR_REGFILE_SOURCE)" \
   --logic-mw $(IR_LOGIC_MW) --logic-mw-source "$(IR_LOGIC_SOURCE)" \

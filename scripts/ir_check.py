@@ -17,6 +17,7 @@ NETS = ("VDD", "VSS")
 FEED_LAYER = "M7"
 RAIL_LAYERS = ("M1", "M2")
 RAIL = "M1+M2"
+RAIL_END_SLACK = 0.1
 FLIPS = {"N": (False, False), "FN": (True, False), "S": (True, True), "FS": (False, True)}
 
 
@@ -246,7 +247,7 @@ def read_routing(piece, net, layout):
             layout.placed_vias.append((net, value, last))
 
 
-def read_def(path, masters, layers):
+def read_def(path, masters, layers, cells=True):
     path = Path(path)
     if not path.is_file():
         raise CheckError(f"{path} does not exist")
@@ -301,6 +302,8 @@ def read_def(path, masters, layers):
                 if masters[master]["class"][-1] == "SPACER":
                     layout.spacers.add(parts[1].replace("\\", ""))
                     continue
+                if not cells and masters[master]["class"][0] != "BLOCK":
+                    continue
                 if "(" not in parts:
                     raise CheckError(f"{path}: {parts[1]} is not placed")
                 index = parts.index("(")
@@ -325,6 +328,19 @@ def read_def(path, masters, layers):
     progress(f"  {len(layout.wires)} supply wires, {len(layout.placed_vias)} supply vias, "
              f"{len(layout.instances)} instances other than fill")
     return layout
+
+
+def take_grid(layout, grid):
+    """Replace the supply wiring of the layout with that of another DEF of the same die."""
+    if (grid.design, grid.scale, grid.die) != (layout.design, layout.scale, layout.die):
+        raise CheckError(f"{grid.path} is not the same die as {layout.path}: design, units or DIEAREA differ")
+    if not any(wire.layer == FEED_LAYER for wire in grid.wires):
+        raise CheckError(f"{grid.path} has no {FEED_LAYER} supply wires")
+    blocks = sorted(instance for instance in layout.instances if instance[1] in {block[1] for block in grid.instances})
+    if not grid.instances or sorted(grid.instances) != blocks:
+        raise CheckError(f"the macros of {grid.path} are not placed as in {layout.path}")
+    layout.vias, layout.wires, layout.placed_vias = grid.vias, grid.wires, grid.placed_vias
+    layout.path = f"{grid.path} (supply wiring) with {layout.path} (cells)"
 
 
 # resistor network
@@ -416,21 +432,32 @@ def net_wires(layout, net, masters, sheet):
         wire = copy.copy(original)
         wire.nodes = {}
         if wire.layer in RAIL_LAYERS and wire.shape == "FOLLOWPIN":
-            rails.setdefault(wire.key(), {}).setdefault(wire.layer, []).append(wire)
+            rails.setdefault(wire.key()[:3], {}).setdefault(wire.layer, []).append(wire)
         else:
             if wire.layer not in sheet:
                 raise CheckError(f"no resistance for layer {wire.layer}")
             wire.per_um = sheet[wire.layer] / (wire.width / layout.scale)
             wires.append(wire)
+
+    # pdngen can stretch an M2 rail a few nm past its M1 rail to meet the pad
+    # of a via stack, so the ends may differ by up to RAIL_END_SLACK um.
+    slack = round(RAIL_END_SLACK * layout.scale)
     for key, pair in rails.items():
-        if sorted(pair) != sorted(RAIL_LAYERS) or any(len(found) != 1 for found in pair.values()):
-            raise CheckError(f"{layout.path}: {net} rail at {key[2]} from {key[3]} to {key[4]} is not one M1 and one "
-                             f"M2 wire, so it cannot be lumped")
-        wire = pair["M1"][0]
-        wire.layer = RAIL
-        wire.widths = {layer: pair[layer][0].width for layer in RAIL_LAYERS}
-        wire.per_um = 1.0 / sum(width / layout.scale / sheet[layer] for layer, width in wire.widths.items())
-        wires.append(wire)
+        for layer in pair:
+            pair[layer].sort(key=lambda wire: wire.low)
+        lower, upper = (pair.get(layer, []) for layer in RAIL_LAYERS)
+        if len(lower) != len(upper):
+            raise CheckError(f"{layout.path}: {net} rails at {key[2]} are {len(lower)} on M1 and {len(upper)} on M2, "
+                             f"so they cannot be lumped")
+        for wire, other in zip(lower, upper):
+            if abs(wire.low - other.low) > slack or abs(wire.high - other.high) > slack:
+                raise CheckError(f"{layout.path}: {net} rail at {key[2]} from {wire.low} to {wire.high} on M1 is "
+                                 f"from {other.low} to {other.high} on M2, so it cannot be lumped")
+            wire.layer = RAIL
+            wire.low, wire.high = min(wire.low, other.low), max(wire.high, other.high)
+            wire.widths = {"M1": wire.width, "M2": other.width}
+            wire.per_um = 1.0 / sum(width / layout.scale / sheet[layer] for layer, width in wire.widths.items())
+            wires.append(wire)
     return wires
 
 
@@ -969,6 +996,7 @@ def selftest(layout, masters, kit, feeds, inputs, limits, options, good_failures
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
+    parser.add_argument("--grid-def", help="DEF whose supply wiring replaces that of --def, which then gives only the cells")
     parser.add_argument("--lefs", required=True, help="cell and macro LEFs, space separated")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--rc", required=True, help="the kit's set_layer_rc script")
@@ -1011,6 +1039,8 @@ def main():
         layout = read_def(options.def_file, masters, layers)
         if layout.scale != 1000:
             masters = read_lefs(lefs, layout.scale)
+        if options.grid_def:
+            take_grid(layout, read_def(options.grid_def, masters, layers, cells=False))
         for master in (options.tile_master, options.regfile_master):
             if master not in masters or masters[master]["class"][0] != "BLOCK":
                 raise CheckError(f"no LEF gives {master} as a block")
