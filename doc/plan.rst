@@ -302,17 +302,25 @@ Power
 
 The tile's grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps
 are its supply pins. The top adds M5 and M6 straps at a 5.4 um pitch in the
-strips and channels, on the tiles' own M6 tracks, and M7 straps of 0.544 um
-at a 10.8 um pitch over the whole die, joined to M6 with vias at a 78 nm
-cut pitch. The supply reaches the top at the DSP's feed points on M7, one
-for each rail on a 40 um grid (75 for each rail), and reaches each tile at
-the crossings of the top's M7 straps with its M6 straps. The drop of 3%
-per rail is shared out as 2.0% in the top and 1.0% in the tile, because
-the two drops add. Each SRAM is taken at 2.5 mW.
+strips and channels, on the tiles' own M6 tracks, a second set of each
+halfway between them where they clear the tiles' pins, and M7 straps of
+0.544 um at a 3.6 um pitch over the whole die, joined to M6 with vias at a
+78 nm cut pitch. At that pitch every register file has an M7 strap of each
+net over its M6 straps. The supply reaches the top where the DSP's M8
+straps, 20 um apart, cross its M7 straps, and reaches each tile at the
+crossings of the top's M7 straps with its M6 straps. The drop of 3% per
+rail is shared out as 2.0% in the top and 1.0% in the tile, because the two
+drops add. Each SRAM is taken at 2.5 mW.
+
+The first grid had M7 straps at a 10.8 um pitch, fed at points on a 40 um
+grid as bumps would feed it. The project's own check of the top read 18.3%
+on VDD and 20.5% on VSS there, mostly in the channels and the west column,
+which no feed point reached. The denser M7, the second strap sets and the
+feed along every M7 strap brought it down (see the run record Closure).
 
 The tile's own check takes its feed points from the copy that leaves a
-point farthest from its nearest VDD crossing (``u_tile[7]``, 12.0 um), as
-``make tile-power-sources`` writes them.
+point farthest from its nearest VDD crossing, as ``make
+tile-power-sources`` writes them.
 
 RTL freeze
 ----------

@@ -73,11 +73,16 @@ MIN_CLOCK_LAYER := M4
 TAP_DISTANCE := 25
 
 # power grid
-# M7 straps cross the tile's M6 supply pins. Feed points for the IR-drop run
-# sit on the M7 straps at FEED_PITCH in both directions.
+# M7 straps cross the tile's M6 supply pins. At a pitch of 3.6 every register
+# file has an M7 strap of each net over its M6 straps, and the straps of both
+# nets take 30% of the M7 width, 40% of its tracks with their spacing. The
+# kit allows M7 up to 0.64 um wide. The DSP's M8 straps cross the block
+# FEED_PITCH apart and join each M7 strap there. Fed instead at single
+# points on a 20 um grid, as bumps would feed it, the top's own check read
+# 3.5% on VDD and 4.2% on VSS, before the strips had their second M5 set.
 M7_STRAP_WIDTH := 0.544
-M7_STRAP_PITCH := 10.8
-FEED_PITCH := 40.0
+M7_STRAP_PITCH := 3.6
+FEED_PITCH := 20.0
 
 # scan
 # Chains 0 to 7 cross the tiles in the RTL, and the top stitches its own
