@@ -18,6 +18,8 @@ gds = "build/louvar_cpr/gds/louvar_cpr.gds"
 [[macro]]
 name = "cpr_tile"
 lef = "build/cpr_tile/abstract/cpr_tile.lef"
+gds = "build/cpr_tile/gds/cpr_tile.gds"
+report = "build/cpr_tile/signoff_full/report.json"
 lib = { slow = "build/cpr_tile/abstract/cpr_tile_ss.lib", typical = "build/cpr_tile/abstract/cpr_tile_tt.lib", fast = "build/cpr_tile/abstract/cpr_tile_ff.lib" }
 
 [[macro]]
