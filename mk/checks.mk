@@ -38,7 +38,7 @@ report_steps = if [ -n "$$failed" ]; then echo "$(1): FAIL in"; \
 
 .PHONY: own-checks own-checks-selftest check-shares check-shares-selftest level-shares level-shares-selftest \
   check-clock-tree check-clock-tree-selftest flat-timing flat-timing-selftest scan-shift scan-shift-selftest \
-  level-scan-shift level-scan-shift-selftest four-state
+  level-scan-shift level-scan-shift-selftest four-state four-state-selftest
 
 own-checks:
 	+@failed=""; \
@@ -59,6 +59,7 @@ own-checks-selftest:
 	$(call run_step,scan-shift-selftest); \
 	$(call run_step,check-tile-models-selftest); \
 	$(call run_step,ir-check-selftest); \
+	$(call run_step,four-state-selftest); \
 	$(call report_steps,own check self-tests)
 
 # hold buffer and SLVT shares
@@ -133,3 +134,6 @@ FOUR_STATE_CASE ?= reset_both
 
 four-state:
 	@$(call run_check,$(CHECKS_DIR)/four_state.txt,tools/four_state.sh $(FOUR_STATE_CASE))
+
+four-state-selftest:
+	@$(call run_check,$(CHECKS_DIR)/four_state_selftest.txt,tools/four_state.sh --selftest $(FOUR_STATE_CASE))
