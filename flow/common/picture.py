@@ -63,11 +63,13 @@ def wires():
             handle.write(f"{name:<4} #{colour:06x}\n")
 
 
-# Layers of the merged GDS with their colours. Layer 11 is drawn in every
-# logic cell and in no filler, so it shows where the cells are. M7 shows the
-# top's straps and the word's wires to the register files. Metal between
-# them would cover the cells.
-GDS_LAYERS = [("cells", 11, 0x4363d8), ("M7", 70, 0x911eb4)]
+# Layers of the merged GDS with their colours, each drawn over the ones
+# before it. Layer 11 is drawn in every logic cell and in no filler, so it
+# shows where the cells are. M7 shows the top's straps and the word's wires
+# to the register files, in a light tint under the cells, since its straps
+# would otherwise cover a third of the die. Metal between them would cover
+# the cells.
+GDS_LAYERS = [("M7", 70, 0xd9c2ee), ("cells", 11, 0x1f3a93)]
 
 
 def merged():
