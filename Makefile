@@ -3,6 +3,16 @@
 LEVEL ?= cpr_tile
 BUILD_ROOT ?= build
 
+# A make of one level exports its settings, so a make of the other level
+# that it starts (make signoff) would take them from the environment where
+# its own configuration leaves a default. Such values are dropped here.
+LEVEL_SETTINGS := TOP OUT LEFS LIBS_SS LIBS_FF LIBS_TT TAP_CELL PLACE_SITE \
+  DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y TAP_DISTANCE \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PLACE_DENSITY \
+  SCAN_CHAINS CLOCK_BUFFERS SDC_FUNC SDC_SHIFT \
+  FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE SETUP_MARGIN HOLD_MARGIN
+$(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting))),$(eval undefine $(setting))))
+
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
