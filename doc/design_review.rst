@@ -115,16 +115,18 @@ First review
      - minor
      - The top is fed at the DSP's feed points on its highest straps, and the
        tile at the crossings of the top's M7 straps.
-     - sign-off ``ir`` at both levels: the tile reads 0.67%; the top's
-       check takes macro currents at M1 nodes and stays open (see the
-       pending list)
+     - sign-off ``ir`` at both levels and ``make ir-check`` at the top, fed
+       at the M8 crossings of every M7 strap: the tile reads 0.55%, the top
+       1.43% at sign-off and 0.72% in the own check (closure record, final
+       run)
    * - 14
      - A divider balanced with the core registers puts ``axi_clk`` about
        200 ps late against its 765 ps insertion target.
      - minor
      - The divider flop is clocked early, off the root of the tree.
-     - ``scripts/check_clock_tree.py`` on both clocks: ``axi_clk`` 589 ps
-       against 765; ``clk`` skew 149.8 ps against 120, still open
+     - ``scripts/check_clock_tree.py`` on both clocks: ``axi_clk`` 533.6 ps
+       against 765, ``clk`` skew 112.9 ps against 120 (closure record, final
+       run)
    * - 15
      - The latency table named three input registers in two cycles.
      - minor

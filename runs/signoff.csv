@@ -2,32 +2,32 @@ name,figure,value
 cpr_tile,bench_lanes,5
 cpr_tile,bench_latency_cycles,33
 cpr_tile,bench_symbols_per_cycle,40
-cpr_tile,cell_area_um2,5773.49
+cpr_tile,cell_area_um2,5680.99
 cpr_tile,core_area_um2,7982.84
 cpr_tile,die_area_um2,8398.08
 cpr_tile,excepted_endpoints,976
 cpr_tile,exceptions,5
-cpr_tile,hold_slack_ns,0.003536
+cpr_tile,hold_slack_ns,0.014576
 cpr_tile,max_delays_ns,1.57
 cpr_tile,period_ns,0.666667
-cpr_tile,power_mw,32.3139
-cpr_tile,setup_slack_ns,0.000558
-cpr_tile,synth_cells,33809
+cpr_tile,power_mw,31.6266
+cpr_tile,setup_slack_ns,7.5e-05
+cpr_tile,synth_cells,33944
 cpr_tile,timed_endpoints,22874
-cpr_tile,wire_length_um,166590
+cpr_tile,wire_length_um,164710
 louvar_cpr,bench_lanes,5
 louvar_cpr,bench_latency_cycles,33
 louvar_cpr,bench_symbols_per_cycle,40
-louvar_cpr,cell_area_um2,3059.64
+louvar_cpr,cell_area_um2,2974.04
 louvar_cpr,core_area_um2,111578
 louvar_cpr,die_area_um2,113296
 louvar_cpr,excepted_endpoints,12
 louvar_cpr,exceptions,17
 louvar_cpr,full_rate,0
-louvar_cpr,hold_slack_ns,0.001948
+louvar_cpr,hold_slack_ns,0.003588
 louvar_cpr,period_ns,0.666667
-louvar_cpr,power_mw,133.919
-louvar_cpr,setup_slack_ns,0.028447
-louvar_cpr,synth_cells,11075
+louvar_cpr,power_mw,385.996
+louvar_cpr,setup_slack_ns,0.01174
+louvar_cpr,synth_cells,11064
 louvar_cpr,timed_endpoints,22848
-louvar_cpr,wire_length_um,415153
+louvar_cpr,wire_length_um,413488

@@ -1,0 +1,408 @@
+Louvar-CPR integration
+======================
+
+``louvar_cpr`` is the carrier phase recovery of one polarization, so the DSP
+places two instances of it, one for X and one for Y. Each instance is a hard
+block of 612.576 x 184.95 um on ASAP7 that holds eight copies of the tile
+``cpr_tile`` in a west-to-east row and ten register files
+(``fakeregfile_64x64``) above them. It runs at 1.5 GHz on one clock and one
+supply, takes 40 symbols a cycle on its south edge and returns them
+derotated on its north edge 33 cycles later.
+
+You get the block from ``make handoff``, which builds every view of both
+levels into ``build/handoff`` with a manifest of sizes, checksums and the
+commit: the GDS (the top with the tile's layout in all eight places),
+LEF, the final netlists and a flat one of the whole block, SPEF at SS, FF
+and TT, the SDC of each mode, the tile's Liberty at SS, TT and FF, and the
+top's own Liberty at SS and FF. You can time the block from its Liberty
+alone, or flat from its netlist and SPEF with the tile's Liberty or the
+flat netlist. The SDCs source the sign-off command's helper
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so your timer needs that
+file or a procedure of that name that returns the clock and the reference
+register.
+
+The block is not signed off: the release run (Louvar-CPR closure record,
+section Final run, commit b5f31e4) ended SIGNOFF OPEN at both levels, on
+the tile's aspect goal, whose formula names figures that no run measures,
+and on the top's ``levels`` check, which follows the tile's verdict. Every
+other check passed at both levels. Section Open items lists what stands.
+
+Outline and pins
+----------------
+
+The block routes M1 to M7, so your routing can pass over it on M8 and
+above. Every signal pin sits on the die boundary, on M5 on the south and
+north edges and on M4 on the west and east edges. The figures below are for
+placement in R0.
+
+.. table:: Outline
+
+   ===============  ========================================================
+   item             value
+   ===============  ========================================================
+   die              612.576 x 184.95 um (113,296 um2)
+   tiles            eight of 64.8 x 129.6 um at a pitch of 73.872 um
+                    (9.072 um channels)
+   routing layers   M1 to M7
+   signal pins      652 south, 641 north, 114 west, 12 east
+   ===============  ========================================================
+
+Each bit of ``sym_in_data`` enters directly under the tile pin that takes
+it, and the bit of the same index of ``sym_out_data`` leaves directly above
+it, between x = 24.7 and 597.7 um. Symbol 0 is at the west end. The clock,
+reset and the word's control bits are grouped within 0.6 um of the middle
+of the south edge, with ``clk`` at x = 306.300 um. The AXI4-Lite pins and
+``axi_phase`` lie on the west edge between y = 19.2 and 89.9 um. The
+floorplan stage writes the position of every pin, and the hand-off LEF is
+the reference.
+
+.. table:: Ports by edge
+
+   ======  ==================================================  =========  ======  ==================
+   edge    port                                                direction  width   clock
+   ======  ==================================================  =========  ======  ==================
+   south   ``clk``                                             in         1       clock root
+   south   ``rst_n``                                           in         1       ``clk``
+   south   ``sym_in_valid``, ``sym_in_pilot_valid``            in         1 each  ``clk``
+   south   ``sym_in_data``                                     in         640     ``clk``
+   south   ``sym_in_pilot_pos``, ``sym_in_pilot_ref``          in         6, 2    ``clk``
+   north   ``sym_out_valid``                                   out        1       ``clk``
+   north   ``sym_out_data``                                    out        640     ``clk``
+   west    ``s_axi_aresetn``                                   in         1       ``axi_clk``
+   west    ``s_axi_awvalid``, ``s_axi_wvalid``,                in         1 each  ``axi_clk``
+           ``s_axi_bready``, ``s_axi_arvalid``,
+           ``s_axi_rready``
+   west    ``s_axi_awaddr``, ``s_axi_araddr``                  in         8 each  ``axi_clk``
+   west    ``s_axi_wdata``, ``s_axi_wstrb``                    in         32, 4   ``axi_clk``
+   west    ``s_axi_awready``, ``s_axi_wready``,                out        1 each  ``axi_clk``
+           ``s_axi_bvalid``, ``s_axi_arready``,
+           ``s_axi_rvalid``
+   west    ``s_axi_rdata``                                     out        32      ``axi_clk``
+   west    ``s_axi_bresp``, ``s_axi_rresp`` (always OKAY)      out        2 each  ``axi_clk``
+   west    ``axi_phase``                                       out        1       ``clk``
+   west    ``test_mode``                                       in         1       static
+   west    ``scan_en``                                         in         1       ``clk``, static in
+                                                                                  functional use
+   west    ``scan_in``                                         in         12      ``clk`` in shift
+   east    ``scan_out``                                        out        12      ``clk`` in shift
+   ======  ==================================================  =========  ======  ==================
+
+The meaning of each port and register is given in the interface
+specification (Louvar-CPR interface, sections Ports and Registers).
+
+Clocks
+------
+
+``clk`` is the only clock that you supply. Its tree starts at the ``clk``
+pin in the middle of the south edge and reaches every register of the top
+and the tiles. ``axi_clk`` (750 MHz) is made inside by dividing ``clk`` by
+two, so every rising edge of ``axi_clk`` is a rising edge of ``clk``.
+The block tells you the divider's phase on ``axi_phase``, a ``clk`` output
+that is high in each core cycle that ends with a rising edge of
+``axi_clk``. Your AXI4-Lite master must act on those edges alone, either on
+``clk`` with ``axi_phase`` as its clock enable or on a 750 MHz clock whose
+edges are the marked core edges.
+
+All flip-flops have synchronous resets, because the library's scan flops
+have no asynchronous reset, so ``clk`` must run while ``rst_n`` is low. The
+divider is held while ``rst_n`` is low, and ``axi_clk`` stops for as long.
+
+The insertion delays below run from the ``clk`` pin to the latest register
+of each clock, flat through the tiles at SS. Balance your tree against the
+block from its netlist and SPEF rather than from these figures alone.
+
+.. table:: Clock tree, flat at SS
+
+   ===========  ==========================  ==================  ==========================================
+   clock        insertion delay (target)    skew (target)       run
+   ===========  ==========================  ==================  ==========================================
+   ``clk``      509.0 ps (650 ps)           112.9 ps (120 ps)   closure, final run (commit b5f31e4)
+   ``axi_clk``  533.6 ps (765 ps)           16.2 ps (120 ps)    closure, final run (commit b5f31e4)
+   ===========  ==========================  ==================  ==========================================
+
+In test mode (``test_mode`` high) the AXI registers take ``clk`` in place
+of ``axi_clk``, so every flop shifts on ``clk`` at 200 MHz.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock, and no
+synchronizer stands behind either pin. Drive ``rst_n`` from a register on
+``clk``, and ``s_axi_aresetn`` from one that follows ``axi_phase`` like the
+rest of your AXI master, for assertion and release alike. ``rst_n`` is registered once
+at the pins and once more in each tile, so every stage sees it within two
+edges of the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low
+     - clears
+     - leaves as it is
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - every valid bit in flight, the quadrant state, the pilot state, the
+       slip counters and the SRAM write address, and stops ``axi_clk``
+     - the AXI registers, the AXI handshake state and the core's copies of
+       the configuration
+   * - ``s_axi_aresetn``
+     - 4 rising edges of ``axi_clk`` (8 cycles of ``clk``) with ``rst_n``
+       high
+     - the AXI registers and handshake state
+     - the symbol path, which takes the reset values as it takes a write
+
+At power-up, hold ``rst_n`` low for 8 core cycles, then release it while
+``s_axi_aresetn`` stays low for 4 more rising edges of ``axi_clk``. An AXI
+reset that ends together with the core reset does nothing, because
+``axi_clk`` has no edge while ``rst_n`` is low. While ``s_axi_aresetn`` is
+low the slave accepts no request, and your master must keep its valid
+signals low. The lengths and the behaviour of words in flight are
+specified in the interface specification (section Resets).
+
+Port budgets
+------------
+
+The budgets below are in ns, against the mean clock arrival at the block's
+own registers of that clock, and not against the ``clk`` pin. The block is
+timed with a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each
+output, with 20 ps of setup and 8 ps of hold uncertainty and 5% OCV at SS
+and FF. The ``clk`` period is 0.6667 ns and the ``axi_clk`` period 1.3334
+ns.
+
+.. table:: Port budgets (ns)
+
+   ===========  ========================================  ===============  ===============  ===============
+   mode         ports                                     clock            input max, min   output max, min
+   ===========  ========================================  ===============  ===============  ===============
+   functional   ``sym_in_*``                              ``clk``          0.270, 0
+   functional   ``sym_out_*``                             ``clk``                           0.300, 0
+   functional   ``rst_n``, ``test_mode``, ``scan_en``,    ``clk``          0.270, 0
+                ``scan_in``
+   functional   ``axi_phase``, ``scan_out``               ``clk``                           0.300, 0
+   functional   ``s_axi_*``                               ``axi_clk``      0.730, 0         0.730, 0
+   shift        every port                                ``clk`` at 5 ns  1.0, 0           1.0, 0
+   ===========  ========================================  ===============  ===============  ===============
+
+A minimum of 0 means that the data at the pin may change from the mean
+clock arrival on. The symbol input registers are clocked about 40 ps ahead
+of that arrival at FF on purpose, so that they hold without buffers. In
+functional mode ``test_mode`` is held low, ``scan_en`` is held low at
+sign-off, and the setup of ``scan_in`` is not timed. ``axi_phase`` is timed
+as a core output like the symbol outputs.
+
+.. table:: Timing at sign-off, extracted, 5% OCV
+
+   ==================================  ===================  ===================  ===========================================
+   level                               SS setup, hold       FF setup, hold       run
+   ==================================  ===================  ===================  ===========================================
+   ``cpr_tile``                        +0.1 ps, +27.4 ps    +44.9 ps, +14.6 ps   closure, final run (commit b5f31e4)
+   ``louvar_cpr``                      +11.7 ps, +16.1 ps   +191.8 ps, +3.6 ps   closure, final run (commit b5f31e4)
+   tiles to tiles, flat, 3,252 paths   +143.0 ps, +86.1 ps  +350.1 ps, +27.8 ps  closure, own checks of the final run
+   ==================================  ===================  ===================  ===========================================
+
+Scan and test
+-------------
+
+The block has 12 scan chains. Chain ``i`` runs from ``scan_in[i]`` on the
+west edge to ``scan_out[i]`` on the east edge and shifts on ``clk`` with
+``test_mode`` and ``scan_en`` high. Chains 0 to 7 cross the eight tiles
+west to east, with one segment in each tile, and chains 8 to 11 hold the
+top's own flops. One of chains 9 and 10, as placement falls, starts at the
+divider register behind a lockup latch. Every scan flop passes the
+complement of its input, so a chain of odd length inverts.
+
+.. table:: Scan chains, from the own checks of the closure's final run
+
+   ==================  ====================================================
+   chains              flops
+   ==================  ====================================================
+   0 to 7, each tile   543 (chains 0, 2 and 5) or 544 (the others)
+   0 to 7, whole row   4,344 (chains 0, 2 and 5) or 4,352 (the others)
+   8 to 11             799 each
+   ==================  ====================================================
+
+.. table:: Test controls
+
+   =============  ===============  ==========================================================
+   control        functional use   shift
+   =============  ===============  ==========================================================
+   ``test_mode``  low              high: the AXI registers take ``clk``
+   ``scan_en``    low              high: every scan flop takes its scan input and every clock
+                                   gate is open
+   =============  ===============  ==========================================================
+
+Supplies and IR drop
+--------------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Its
+supply pins are vertical M7 straps, 0.544 um wide at a 3.6 um pitch over
+the whole die, the two nets alternating, which reach the tiles' M6 straps
+and the register files' M4 bars through the grid below. Join every one of
+these M7 straps from horizontal M8 straps of its net at most 20 um apart,
+with a via wherever they cross. The IR-drop runs took the supply as ideal
+at those crossings, 1,692 on ``VDD`` and 1,719 on ``VSS`` at y = 10, 30,
+... 170 um, which ``signoff/louvar_cpr.power.toml`` lists. Fed at single
+points on a 20 um grid instead, as bumps would feed it, the top's own drop
+was about twice its share.
+
+The specification allows 3% per rail for the block and shares it between
+the levels, because their drops add. The drop in your grid ahead of the
+M8 crossings is not part of this budget.
+
+.. table:: Static IR drop per rail
+
+   ========================  ======  ==========================  ==========================================
+   level                     share   measured                    run
+   ========================  ======  ==========================  ==========================================
+   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  closure, final run (commit b5f31e4)
+                                     crossings over the tile
+   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.72%     closure, final run (commit b5f31e4)
+                                     (own check, each macro at
+                                     its supply pins)
+   block                     3.0%    0.67% under the worst tile  closure, own IR check of the final run
+                                     (0.12% in the top, 0.55%
+                                     in the tile)
+   ========================  ======  ==========================  ==========================================
+
+Power
+-----
+
+The figure below is at TT on the sustained workload of the testbench. It
+includes the top's own cells and clock tree, the eight tiles, each at its
+own sign-off run's power, and the ten register files at 10.7 mW each: the
+8.2 mW that the kit's typical Liberty gives each, and the specification's
+2.5 mW on top. With the specification's 2.5 mW alone the block would draw
+about 304 mW. The DSP carries two instances, so the pair draws twice
+this.
+
+.. table:: Power at TT
+
+   =================================  ==========================  ==========================================
+   item                               value                       run
+   =================================  ==========================  ==========================================
+   ``louvar_cpr``, whole block        386.0 mW                    closure, final run (commit b5f31e4)
+   the eight tiles                    253.0 mW                    closure, final run (commit b5f31e4)
+   the ten register files             107.4 mW (an estimate)      closure, final run (commit b5f31e4)
+   the top's own cells                25.6 mW                     closure, final run (commit b5f31e4)
+   ``cpr_tile``, sign-off workload    31.6 mW (leakage 0.11 mW)   closure, final run (commit b5f31e4)
+   =================================  ==========================  ==========================================
+
+Latency and parameters
+----------------------
+
+.. table:: Latency and parameters
+
+   ==================================  ========================================  =============================================
+   item                                value                                     run
+   ==================================  ========================================  =============================================
+   ``LANES``                           5                                         closure, final run, bench ``workload``
+   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    closure, final run, bench ``workload``
+   latency, input pins to output pins  33 cycles of ``clk``, fixed               closure, final run, bench ``workload``
+   ``INFO`` register                   0x00042105 (``LANES`` 5, latency 33,
+                                       pilot reach 4)
+   ==================================  ========================================  =============================================
+
+The latency has no stalls and no back pressure. A cycle without a valid
+word in gives a cycle with ``sym_out_valid`` low and ``sym_out_data`` all
+zero 33 cycles later.
+
+Two instances
+-------------
+
+The two instances are identical blocks. What they may share follows from
+the clocking and reset rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - shared
+     - reason
+   * - ``clk``
+     - yes, one source
+     - Both instances are synchronous to the DSP's core clock. Each has its
+       own root at its ``clk`` pin, and your tree must balance each pin
+       against the registers that face that instance.
+   * - ``rst_n``
+     - may be shared
+     - ``axi_clk`` follows ``rst_n`` alone. One reset released at the same
+       edge at both pins gives both instances the same ``axi_phase``, so one
+       AXI clock enable serves both. With separate resets the two phases
+       can differ by a core cycle.
+   * - ``s_axi_aresetn``
+     - only if the two ``axi_phase`` are equal
+     - It is timed on ``axi_clk`` of each instance and must stay low for
+       4 of its edges with that instance's ``rst_n`` high.
+   * - ``axi_phase``
+     - never
+     - It is an output of each instance's own divider.
+   * - AXI4-Lite ports
+     - never
+     - Each instance is its own slave and decodes the full 8-bit address.
+       Give each its own address window in your interconnect, and drive
+       each from a port that follows that instance's ``axi_phase``.
+   * - symbol ports
+     - never
+     - Each instance carries one polarization, with its own pilots.
+   * - ``test_mode``, ``scan_en``
+     - yes
+     - They are static in functional use and common to every chain in
+       shift.
+   * - ``scan_in``, ``scan_out``
+     - ``scan_in`` may be, ``scan_out`` never
+     - Each instance has its own 12 chains. You may join them to other
+       chains or drive both from one source, but outputs must never be
+       tied together.
+   * - ``VDD``, ``VSS``
+     - yes, one domain
+     - Each instance must be fed at its own feed points, and its drop is
+       judged against its own 3%.
+
+Estimates from the register file model
+--------------------------------------
+
+The register file ``fakeregfile_64x64`` has a Liberty view at the typical
+corner only. The constraints use that view at SS and FF with a 10% derate
+in place of the 5% OCV, so the real SS and FF delays of the memory are not
+known. It also has no drawn layout. The block's GDS holds it as an empty
+cell, and DRC and LVS take it as a black box. The tile contains no register
+file, so none of its figures depends on this. These figures of the top are
+estimates:
+
+* setup and hold at SS and FF on the paths into and out of the register
+  files (the write of the symbol word and the read data to the tiles'
+  derotators)
+* the power of the block, in which each register file counts with the
+  power of the kit's typical Liberty and the specification's 2.5 mW
+* the static IR drop of the top: the sign-off check takes that same power,
+  and the own check the specification's 2.5 mW per register file
+* the gate-level simulation of the top, which uses the project's own
+  functional model of the register file
+
+You must replace the register file with the real memory, with its layout
+and its views at SS and FF, and time the paths above again.
+
+Open items
+----------
+
+* The tile's aspect goal stays open in ``signoff/pending``: the
+  specification's formula divides figures that no sign-off run measures.
+  The die is 129.6 by 64.8 um, a ratio of 2.000.
+* The top's ``levels`` check stays open while the tile's run is OPEN.
+  Every other sign-off check of both levels passed in the release run.
+* The register file model is typical only, and the memory has no layout
+  (section above).
+* The DRC deck of the release run covered 236 of the top's 1,178 windows
+  and 36 of the tile's 91.
+* One mutant of the top survives: a register file read in idle cycles,
+  which the specification does not rule out. It would add read power, not
+  change an output.
+* Little room is left on the tile's setup at SS (+0.1 ps) and on the
+  top's ``clk`` skew (112.9 ps against 120 ps).
+* The router's own timer reads the tile's wrap-slot bound 4 to 5 ps worse
+  than sign-off. Sign-off judges those paths, so this row of the pending
+  list does not affect the hand-off.
+
+``signoff/pending`` holds each open item with its figure and cause, and
+the README gives where the block stands.
