@@ -31,6 +31,6 @@ max = 8400
 
 [[goal]]
 figure = "tile_aspect"          # one wide by two tall
-value = "height_um / width_um"
+value = "die_height_um / die_width_um"
 min = 1.99
 max = 2.01
