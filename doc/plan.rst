@@ -137,7 +137,9 @@ one stage, and nothing else on the word's path holds it.
        and the slip counters
    * - 26 to 29
      - top
-     - queue, the pilot reach ``R = 4`` (``floor(63 / (8 x LANES)) + 1 + 2``)
+     - queue, the pilot reach ``R = 4`` (``floor(63 / (8 x LANES)) + 1 + 2``);
+       at stage 27 the SRAMs' read enable, the valid bit of the word that
+       they read at edge ``k + 27``
    * - 30
      - top
      - per-lane quadrants to the tiles (``lane_quadrant``)
@@ -158,6 +160,16 @@ stage 30, and the product at stage 31. The SRAMs write at edge ``k + 1`` and
 read at edge ``k + 27``, so the read address runs ``22 + R = 26`` words behind
 the write address. The pilot is turned in the top from stage 21 with its
 tile's ``A`` at stage 20, and its raw quadrant is ready at stage 24.
+
+The SRAMs write in every cycle, valid or not, and read only for valid words.
+A register file is read at edge ``k + 27`` of a word accepted at edge ``k``
+and at no other edge: its read enable is the word's valid bit, carried beside
+the memory from the input register to stage 27 and cleared with every valid
+bit in flight by a core reset, so in a cycle in which no valid word's read
+falls, no register file is read. The register files' read power therefore
+follows the share of valid words. The top's testbench holds the read enable
+at every register file's pins to this sentence in each of its runs, on the
+RTL and on both netlists.
 
 Resets are registered once at the top's pins and once more inside each tile.
 No stage is reset later than two edges after the pin, and no later than its
