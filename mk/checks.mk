@@ -38,7 +38,7 @@ report_steps = if [ -n "$$failed" ]; then echo "$(1): FAIL in"; \
 
 .PHONY: own-checks own-checks-selftest check-shares check-shares-selftest level-shares level-shares-selftest \
   check-clock-tree check-clock-tree-selftest flat-timing flat-timing-selftest scan-shift scan-shift-selftest \
-  level-scan-shift level-scan-shift-selftest four-state four-state-selftest
+  level-scan-shift level-scan-shift-selftest four-state four-state-selftest read-check-selftest
 
 own-checks:
 	+@failed=""; \
@@ -60,6 +60,7 @@ own-checks-selftest:
 	$(call run_step,check-tile-models-selftest); \
 	$(call run_step,ir-check-selftest); \
 	$(call run_step,four-state-selftest); \
+	$(call run_step,read-check-selftest); \
 	$(call report_steps,own check self-tests)
 
 # hold buffer and SLVT shares
@@ -137,3 +138,10 @@ four-state:
 
 four-state-selftest:
 	@$(call run_check,$(CHECKS_DIR)/four_state_selftest.txt,tools/four_state.sh --selftest $(FOUR_STATE_CASE))
+
+# The bench's register file read check, seen to fail on copies of the delay
+# line with one register file's read enable stuck at 1 and at 0.
+READ_CHECK_CASE ?= gaps
+
+read-check-selftest:
+	@$(call run_check,$(CHECKS_DIR)/read_check_selftest.txt,tools/read_check.sh $(READ_CHECK_CASE))
