@@ -21,11 +21,13 @@ flat netlist. The SDCs source the sign-off command's helper
 file or a procedure of that name that returns the clock and the reference
 register.
 
-The block is not signed off: the release run (Louvar-CPR closure record,
-section Final run, commit b5f31e4) ended SIGNOFF OPEN at both levels, on
-the tile's aspect goal, whose formula names figures that no run measures,
-and on the top's ``levels`` check, which follows the tile's verdict. Every
-other check passed at both levels. Section Open items lists what stands.
+The block is not signed off: the release 1.0 run (Louvar-CPR closure
+record, section Final run, commit b5f31e4) ended SIGNOFF OPEN at both
+levels, on the tile's aspect goal, whose formula then named figures that no
+run measures, and on the top's ``levels`` check, which follows the tile's
+verdict. The specification's limits now take ``die_height_um /
+die_width_um`` (2.000 in that run). Every other check passed at both
+levels. Section Open items lists what stands.
 
 Outline and pins
 ----------------
@@ -250,6 +252,22 @@ The specification allows 3% per rail for the block and shares it between
 the levels, because their drops add. The drop in your grid ahead of the
 M8 crossings is not part of this budget.
 
+The two IR-drop runs take the register files' current differently.
+Sign-off's ``power`` and ``ir`` take each register file at the power of the
+kit's typical Liberty view plus the specification's 2.5 mW
+(``power.macro_mw``), 8.2 + 2.5 = 10.7 mW each in the 1.0 release run,
+more than four times the 2.5 mW that the specification gives for an SRAM,
+and ``ir`` draws it at one node inside the macro. The project's own check
+(``make ir-check``) takes the specification's 2.5 mW, draws it at the
+register file's own M4 supply pins and each tile's at its M6 straps under
+the top's M7 vias, and adds the tile's own drop. It reads each tile's power
+and drop from the tile's sign-off report of the same build and the top's
+cells from the top's sign-off power report, and fails when either is
+missing or the tile's report judged another GDS. The sign-off figure is
+therefore on the safe side for the register files: it loads the grid with
+about 82 mW more than the specification does, each macro's share
+concentrated at one node.
+
 .. table:: Static IR drop per rail
 
    ========================  ======  ==========================  ==========================================
@@ -386,11 +404,10 @@ and its views at SS and FF, and time the paths above again.
 Open items
 ----------
 
-* The tile's aspect goal stays open in ``signoff/pending``: the
-  specification's formula divides figures that no sign-off run measures.
-  The die is 129.6 by 64.8 um, a ratio of 2.000.
-* The top's ``levels`` check stays open while the tile's run is OPEN.
-  Every other sign-off check of both levels passed in the release run.
+* Release 1.0 ended OPEN on the tile's aspect goal, whose formula is now
+  corrected in the specification's limits, and on the top's ``levels``
+  check, which followed it. Every other sign-off check of both levels
+  passed in that run.
 * The register file model is typical only, and the memory has no layout
   (section above).
 * The DRC deck of the release run covered 236 of the top's 1,178 windows

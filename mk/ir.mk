@@ -1,8 +1,12 @@
 # Static IR drop of the top
 
-# The sign-off run takes the macros' current at M1 nodes in place of their
-# supply pins, so this check stands in for it. It reads the top's supply
-# wiring from the final DEF and feeds it at the sign-off feed points.
+# Sign-off's own ir check passes at the top, but it takes each macro's
+# current at one node inside the macro. This check adds what it leaves out:
+# each register file draws its current at its own M4 supply pins and each
+# tile at its M6 straps under the top's M7 vias, fed at the sign-off feed
+# points, and the drop in the top is added to the tile's own drop (from the
+# tile's sign-off run) and judged against 3% a rail, beside the top's 2%.
+# It reads the top's supply wiring from the final DEF.
 IR_DIR := $(CHECKS_DIR)/ir
 IR_STAGE ?= fill
 IR_DEF ?= $(BUILD_ROOT)/louvar_cpr/$(IR_STAGE)/$(IR_STAGE).def
@@ -14,33 +18,24 @@ IR_SOURCES ?= signoff/louvar_cpr.power.toml
 IR_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD_ROOT)/cpr_tile/abstract/cpr_tile.lef
 
 # power
-# The cells' own power comes from a sign-off power report of the top when
-# there is one. Without it the top's logic is its last sign-off total
-# (133.9 mW at TT), less the register files' 25 mW. The tiles counted
-# nothing in that total, because their own report was not found (levels
-# not applicable).
-IR_POWER_REPORT ?= $(firstword $(wildcard $(BUILD_ROOT)/louvar_cpr/signoff_full/power/instances.tsv \
-  $(BUILD_ROOT)/signoff*/louvar_cpr/power/instances.tsv))
-IR_LOGIC_MW ?= 108.9
-IR_LOGIC_SOURCE ?= the top's sign-off power at TT less its register files (First full pass, round 4)
-IR_TILE_MW ?= 32.3
-IR_TILE_SOURCE ?= the tile's sign-off power at TT on its workload (First full pass, round 3)
+# Each figure comes from the sign-off runs of this build, and the check
+# fails when a report is missing: the top's own cells from the top's power
+# report, and each tile's power and its own drop on each rail from the
+# tile's report, which must have judged the tile GDS that the top merges.
+# Each register file draws the specification's 2.5 mW (power.macro_mw in
+# the top's limits); sign-off's power and ir take its Liberty power on top
+# of that figure.
+IR_POWER_REPORT ?= $(BUILD_ROOT)/louvar_cpr/signoff_full/power/instances.tsv
+IR_TILE_REPORT ?= $(BUILD_ROOT)/cpr_tile/signoff_full/report.json
+IR_TILE_GDS ?= $(BUILD_ROOT)/cpr_tile/gds/cpr_tile.gds
 IR_REGFILE_MW ?= 2.5
 IR_REGFILE_SOURCE ?= the specification's figure for each SRAM, power.macro_mw in the top's limits
 
-# The tile's own drop is read from its sign-off report when that is there.
-IR_TILE_REPORT ?= $(BUILD_ROOT)/cpr_tile/signoff_full/report.json
-IR_TILE_DROP ?= 0.67
-IR_TILE_DROP_SOURCE ?= the tile's sign-off run fed at the top's M7 crossings (First full pass, round 3)
-
 IR_ARGS = --def $(IR_DEF) $(if $(IR_GRID_DEF),--grid-def $(IR_GRID_DEF)) --lefs "$(IR_LEFS)" --tech-lef $(TECH_LEF) --rc $(PLATFORM_DIR)/setRC.tcl \
   --sources $(IR_SOURCES) --limits signoff/louvar_cpr.limits.toml --block-limit-pct 3.0 \
-  --supply 0.7 --tile-master cpr_tile --tile-mw $(IR_TILE_MW) --tile-mw-source "$(IR_TILE_SOURCE)" \
+  --supply 0.7 --tile-master cpr_tile --tile-report $(IR_TILE_REPORT) --tile-gds $(IR_TILE_GDS) \
   --regfile-master fakeregfile_64x64 --regfile-mw $(IR_REGFILE_MW) --regfile-mw-source "$(IR_REGFILE_SOURCE)" \
-  --logic-mw $(IR_LOGIC_MW) --logic-mw-source "$(IR_LOGIC_SOURCE)" \
-  $(if $(IR_POWER_REPORT),--power-report $(IR_POWER_REPORT)) \
-  --tile-report $(IR_TILE_REPORT) --tile-drop-pct $(IR_TILE_DROP) --tile-drop-source "$(IR_TILE_DROP_SOURCE)" \
-  --output $(IR_DIR)
+  --power-report $(IR_POWER_REPORT) --output $(IR_DIR)
 
 # NumPy runs on the threads that the flow allows.
 IR_RUN = OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) python3 scripts/ir_check.py

@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import copy
+import hashlib
 import json
 import re
 import sys
@@ -712,36 +713,32 @@ def powered_cells(layout, masters):
             if masters[master]["class"][0] == "CORE" and masters[master]["class"][-1] not in ("WELLTAP", "SPACER")]
 
 
-def read_cell_power(path, layout, masters, logic_watts):
+def read_cell_power(path, layout, masters):
     cells = powered_cells(layout, masters)
-    if path:
-        if not Path(path).is_file():
-            raise CheckError(f"{path} does not exist")
-        progress(f"reading {path}")
-        lines = Path(path).read_text().splitlines()
-        header = lines[0].split("\t") if lines else []
-        if header[:1] != ["instance"] or "total_w" not in header:
-            raise CheckError(f"{path}: unparsed header: {lines[0] if lines else 'empty file'}")
-        column = header.index("total_w")
-        power = {}
-        for line in lines[1:]:
-            words = line.split("\t")
-            if len(words) != len(header):
-                raise CheckError(f"{path}: unparsed line: {line}")
-            power[words[0]] = float(words[column])
-        names = {name for name, *_ in layout.instances} | layout.spacers
-        stale = [name for name in power if name not in names]
-        missing = [name for name, _ in cells if name not in power]
-        if stale or missing:
-            raise CheckError(f"{path} does not fit the layout: {len(stale)} of its instances are not placed, "
-                             f"{len(missing)} placed cells are not in it")
-        cell_power = {name: power[name] for name, _ in cells}
-        return cell_power, f"{sum(cell_power.values()) * 1e3:.4g} mW, each cell's own, from {path}"
-    area = {name: masters[master]["size"][0] * masters[master]["size"][1] for name, master in cells}
-    total = sum(area.values())
-    if total <= 0:
+    if not Path(path).is_file():
+        raise CheckError(f"{path} does not exist: the top's sign-off run gives each cell's power")
+    progress(f"reading {path}")
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if header[:1] != ["instance"] or "total_w" not in header:
+        raise CheckError(f"{path}: unparsed header: {lines[0] if lines else 'empty file'}")
+    column = header.index("total_w")
+    power = {}
+    for line in lines[1:]:
+        words = line.split("\t")
+        if len(words) != len(header):
+            raise CheckError(f"{path}: unparsed line: {line}")
+        power[words[0]] = float(words[column])
+    names = {name for name, *_ in layout.instances} | layout.spacers
+    stale = [name for name in power if name not in names]
+    missing = [name for name, _ in cells if name not in power]
+    if stale or missing:
+        raise CheckError(f"{path} does not fit the layout: {len(stale)} of its instances are not placed, "
+                         f"{len(missing)} placed cells are not in it")
+    if not cells:
         raise CheckError("the layout has no standard cells to load")
-    return {name: logic_watts * value / total for name, value in area.items()}, None
+    cell_power = {name: power[name] for name, _ in cells}
+    return cell_power, f"{sum(cell_power.values()) * 1e3:.4g} mW, each cell's own, from {path}"
 
 
 def read_feeds(path):
@@ -766,23 +763,34 @@ def read_limit(path):
     return float(limit)
 
 
-def read_tile_drop(report, given, source):
-    if report and Path(report).is_file():
-        data = json.loads(Path(report).read_text())
-        drops = {}
-        for item in data.get("checks", {}).get("ir", {}).get("items", []):
-            match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
-            if match and match[1] in NETS:
-                value = re.match(r"\s*([\d.]+) %", item.get("text", ""))
-                if not value:
-                    raise CheckError(f"{report}: unparsed ir item: {item}")
-                drops[match[1]] = float(value[1])
-        if set(drops) != set(NETS):
-            raise CheckError(f"{report} has no drop/VDD and drop/VSS items under ir")
-        return drops, f"the tile's sign-off report {report} ({data.get('verdict', 'no verdict')})"
-    if given is None:
-        raise CheckError("the tile's own drop is neither in a sign-off report nor given")
-    return {net: given for net in NETS}, source
+def read_tile_report(report, gds):
+    """Each tile's power and its own drop on each rail, from the tile's
+    sign-off report, which must have judged the GDS that the top takes."""
+    for path in (report, gds):
+        if not Path(path).is_file():
+            raise CheckError(f"{path} does not exist: the tile's sign-off run of this build gives its power and drop")
+    data = json.loads(Path(report).read_text())
+    digest = hashlib.sha256(Path(gds).read_bytes()).hexdigest()
+    judged = {name: value for name, value in data.get("inputs", {}).items() if Path(name).name == Path(gds).name}
+    if not judged:
+        raise CheckError(f"{report} names no {Path(gds).name} among its inputs")
+    if digest not in judged.values():
+        raise CheckError(f"{report} judged another {Path(gds).name} than {gds}: it is not this build's")
+    power = data.get("figures", {}).get("power_mw")
+    if not isinstance(power, (int, float)) or power <= 0:
+        raise CheckError(f"{report} has no power_mw figure")
+    drops = {}
+    for item in data.get("checks", {}).get("ir", {}).get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        if match and match[1] in NETS:
+            value = re.match(r"\s*([\d.]+) %", item.get("text", ""))
+            if not value:
+                raise CheckError(f"{report}: unparsed ir item: {item}")
+            drops[match[1]] = float(value[1])
+    if set(drops) != set(NETS):
+        raise CheckError(f"{report} has no drop/VDD and drop/VSS items under ir")
+    source = f"the tile's sign-off report {report} ({data.get('verdict', 'no verdict')}, of {gds})"
+    return float(power), drops, source
 
 
 # analysis
@@ -1005,17 +1013,12 @@ def main():
     parser.add_argument("--block-limit-pct", type=float, required=True, help="drop per rail of tile and top together")
     parser.add_argument("--supply", type=float, required=True, help="V")
     parser.add_argument("--tile-master", required=True)
-    parser.add_argument("--tile-mw", type=float, required=True, help="power of each tile copy")
-    parser.add_argument("--tile-mw-source", required=True)
+    parser.add_argument("--tile-report", required=True, help="the tile's sign-off report.json: power_mw and its own drop")
+    parser.add_argument("--tile-gds", required=True, help="the tile's GDS that the top takes; the report must have judged it")
     parser.add_argument("--regfile-master", required=True)
     parser.add_argument("--regfile-mw", type=float, required=True, help="power of each register file")
     parser.add_argument("--regfile-mw-source", required=True)
-    parser.add_argument("--logic-mw", type=float, help="power of the top's own cells, when no power report is given")
-    parser.add_argument("--logic-mw-source")
-    parser.add_argument("--power-report", help="sign-off instances.tsv; its cells' power replaces --logic-mw")
-    parser.add_argument("--tile-report", help="the tile's sign-off report.json; read when it exists")
-    parser.add_argument("--tile-drop-pct", type=float, help="the tile's own drop when its report is not there")
-    parser.add_argument("--tile-drop-source")
+    parser.add_argument("--power-report", required=True, help="the top's sign-off instances.tsv: each cell's power")
     parser.add_argument("--output", required=True, help="folder of the summary")
     parser.add_argument("--tolerance", type=float, default=1e-10)
     parser.add_argument("--max-iterations", type=int, default=200000)
@@ -1030,8 +1033,6 @@ def main():
     report.unlink(missing_ok=True)
     start = time.monotonic()
     try:
-        if options.power_report is None and (options.logic_mw is None or not options.logic_mw_source):
-            raise CheckError("give --logic-mw and --logic-mw-source, or a --power-report")
         kit = read_kit(options.tech_lef, options.rc)
         layers = kit[0]
         lefs = options.lefs.split()
@@ -1049,28 +1050,25 @@ def main():
             raise CheckError(f"no power given for {', '.join(sorted(blocks - {options.tile_master, options.regfile_master}))}")
         feeds = read_feeds(options.sources)
         limits = {"top": read_limit(options.limits), "block": options.block_limit_pct}
-        cell_power, cell_source = read_cell_power(options.power_report, layout, masters,
-                                                  (options.logic_mw or 0.0) * 1e-3)
-        tile_drop, tile_drop_source = read_tile_drop(options.tile_report, options.tile_drop_pct,
-                                                     options.tile_drop_source or "given")
+        cell_power, cell_source = read_cell_power(options.power_report, layout, masters)
+        tile_mw, tile_drop, tile_source = read_tile_report(options.tile_report, options.tile_gds)
         copies = {master: sum(1 for _, kind, *_ in layout.instances if kind == master)
                   for master in (options.tile_master, options.regfile_master)}
         inputs = {
             "volts": options.supply, "tile_master": options.tile_master, "regfile_master": options.regfile_master,
-            "macro_watts": {options.tile_master: options.tile_mw * 1e-3, options.regfile_master: options.regfile_mw * 1e-3},
+            "macro_watts": {options.tile_master: tile_mw * 1e-3, options.regfile_master: options.regfile_mw * 1e-3},
             "cell_power": cell_power, "tile_drop": tile_drop, "tolerance": options.tolerance,
             "sources": [
-                (f"{options.tile_master}, each of {copies[options.tile_master]}", f"{options.tile_mw} mW, {options.tile_mw_source}"),
+                (f"{options.tile_master}, each of {copies[options.tile_master]}", f"{tile_mw:.4g} mW, {tile_source}"),
                 (f"{options.regfile_master}, each of {copies[options.regfile_master]}",
                  f"{options.regfile_mw} mW, {options.regfile_mw_source}"),
-                ("the top's own cells", cell_source or f"{options.logic_mw} mW, {options.logic_mw_source}, "
-                 f"spread over {len(cell_power)} cells by their area"),
-                ("the tile's own drop", f"{tile_drop['VDD']}% on VDD, {tile_drop['VSS']}% on VSS, {tile_drop_source}"),
+                ("the top's own cells", cell_source),
+                ("the tile's own drop", f"{tile_drop['VDD']}% on VDD, {tile_drop['VSS']}% on VSS, {tile_source}"),
                 ("feed points", f"{len(feeds['VDD'])} on VDD, {len(feeds['VSS'])} on VSS, from {options.sources}"),
                 ("limits", f"{limits['top']}% in the top ({options.limits}), {limits['block']}% for tile and top"),
             ],
         }
-        total = copies[options.tile_master] * options.tile_mw + copies[options.regfile_master] * options.regfile_mw \
+        total = copies[options.tile_master] * tile_mw + copies[options.regfile_master] * options.regfile_mw \
             + sum(cell_power.values()) * 1e3
         inputs["sources"].append(("total", f"{total:.2f} mW, {total / options.supply:.1f} mA a rail"))
         for label, value in inputs["sources"]:
