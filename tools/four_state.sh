@@ -18,30 +18,8 @@ out=build/bench/four_state
 log=$out/$test_name.log
 
 # tools and inputs
-for tool in poppy python3; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "four_state: $tool not found" >&2
-    exit 2
-  fi
-done
-if [ ! -f "$cases/$test_name/stim.hex" ]; then
-  echo "four_state: no case $cases/$test_name" >&2
-  exit 2
-fi
-
-# The kit models only its RVT cells, so the LVT cells that the RTL instantiates come from the project's own models.
-files=$(python3 -c '
-import json
-design = json.load(open("design.json"))
-cells = ["sim/%s_ASAP7_75t_L.sv" % cell for cell in ("BUFx4", "INVx1", "AO22x1", "ICGx1")]
-print(" ".join(cells + design["files"] + design["bench"]["files"]))
-') || exit 2
-for file in $files; do
-  if [ ! -f "$file" ]; then
-    echo "four_state: missing $file" >&2
-    exit 2
-  fi
-done
+name=four_state
+source tools/bench_inputs.sh
 
 # bad input
 mkdir -p "$out"

@@ -12,30 +12,8 @@ test_name=${1:-gaps}
 cases=${2:-tests/cases}
 out=build/bench/read_check_selftest
 
-for tool in poppy python3; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "read_check: $tool not found" >&2
-    exit 2
-  fi
-done
-if [ ! -f "$cases/$test_name/stim.hex" ]; then
-  echo "read_check: no case $cases/$test_name" >&2
-  exit 2
-fi
-
-# The kit models only its RVT cells, so the LVT cells that the RTL instantiates come from the project's own models.
-files=$(python3 -c '
-import json
-design = json.load(open("design.json"))
-cells = ["sim/%s_ASAP7_75t_L.sv" % cell for cell in ("BUFx4", "INVx1", "AO22x1", "ICGx1")]
-print(" ".join(cells + design["files"] + design["bench"]["files"]))
-') || exit 2
-for file in $files; do
-  if [ ! -f "$file" ]; then
-    echo "read_check: missing $file" >&2
-    exit 2
-  fi
-done
+name=read_check
+source tools/bench_inputs.sh
 
 # one run: name, delay line file; prints "<checks> <wrong> <last line>"
 run() {
