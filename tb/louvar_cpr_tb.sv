@@ -222,52 +222,37 @@ module louvar_cpr_tb;
   // Register file reads. The plan's pipeline (Louvar-CPR plan, Pipeline)
   // states that a register file is read only at edge k + 27 of a word
   // accepted at edge k: its read enable is that word's valid bit, cleared
-  // with every valid bit in flight by a core reset. The checker below is
-  // bound into every register file (fakeregfile_64x64), in the RTL and in
-  // the netlists alike, and judges the read enable at each falling edge of
-  // the read clock, when it holds the level that the next rising edge takes.
+  // with every valid bit in flight by a core reset. The bench works out
+  // from its own ports, for each coming edge, whether a read is allowed and
+  // whether one is required, and hands that to the register file's
+  // simulation model through the package fakeregfile_64x64_reads. Every
+  // copy of the model, in the RTL and in the netlists alike, asserts its
+  // read enable against it at each falling edge of its read clock, when
+  // the enable holds the level that the next rising edge takes, and counts
+  // its checks there. The bench names nothing inside the design.
   // History, shifted at each rising edge of clk: bit i is edge m - 1 - i
   // during the cycle that ends with edge m.
   localparam int READ_EDGE = 27;
   logic [READ_EDGE-1:0] accepted_history = '0;
   logic [READ_EDGE-1:0] reset_history = '0;
   bit reset_edge_seen = 0;
-  bit read_armed = 0;
-  bit read_allowed = 0;
-  bit read_required = 0;
-  int read_instances = 0;
-  int read_checks = 0;
-  int read_errors = 0;
-  int reads_seen = 0;
 
+  // A read at edge m needs a word accepted at edge m - 27, and such a word
+  // must be read unless a reset edge came between (edges m - 26 to m - 1).
+  // The rule is armed from the second edge after the first reset edge, by
+  // which every valid bit has been cleared.
   always @(posedge clk) begin
-    accepted_history <= {accepted_history[READ_EDGE-2:0], sym_in_valid === 1'b1 && rst_n === 1'b1};
-    reset_history <= {reset_history[READ_EDGE-2:0], rst_n !== 1'b1};
+    logic [READ_EDGE-1:0] accepted;
+    logic [READ_EDGE-1:0] resets;
+    accepted = {accepted_history[READ_EDGE-2:0], sym_in_valid === 1'b1 && rst_n === 1'b1};
+    resets = {reset_history[READ_EDGE-2:0], rst_n !== 1'b1};
+    accepted_history <= accepted;
+    reset_history <= resets;
     reset_edge_seen <= reset_edge_seen || rst_n !== 1'b1;
-    // every valid bit is cleared by the edge after the first reset edge
-    read_armed <= reset_edge_seen;
+    fakeregfile_64x64_reads::armed <= reset_edge_seen;
+    fakeregfile_64x64_reads::allowed <= accepted[READ_EDGE-1];
+    fakeregfile_64x64_reads::required <= accepted[READ_EDGE-1] && resets[READ_EDGE-2:0] == '0;
   end
-
-  // a read at edge m needs a word accepted at edge m - 27, and such a word
-  // must be read unless a reset edge came between (edges m - 26 to m - 1)
-  always_comb begin
-    read_allowed = accepted_history[READ_EDGE-1];
-    read_required = accepted_history[READ_EDGE-1] && reset_history[READ_EDGE-2:0] == '0;
-  end
-
-  function automatic void read_check(logic read_enable);
-    if (!read_armed)
-      return;
-    read_checks++;
-    reads_seen += read_enable === 1'b1;
-    if (read_enable === 1'b1 ? !read_allowed : (read_required || read_enable !== 1'b0)) begin
-      read_errors++;
-      errors++;
-      if (read_errors <= 10)
-        $error("%s: cycle %0d: register file read enable %b, %s", test_name, cycle, read_enable,
-               read_allowed ? "a valid word is due" : "no valid word is due");
-    end
-  endfunction
 
   // clock, with the period from +period_ns
   initial begin
@@ -1136,16 +1121,17 @@ module louvar_cpr_tb;
     for (int i = 0; i < u_axi.count; i++)
       if (!u_axi.done(i))
         fail($sformatf("transfer '%s' never completed", u_axi.label[i]));
-    if (read_instances != SRAMS || read_checks == 0) begin
-      fail($sformatf("the read enable check saw %0d register files of %0d and made %0d checks",
-                     read_instances, SRAMS, read_checks));
-    end
+    if (fakeregfile_64x64_reads::instances != SRAMS || fakeregfile_64x64_reads::checks == 0)
+      fail($sformatf("the read enable check ran in %0d register files of %0d and made %0d checks",
+                     fakeregfile_64x64_reads::instances, SRAMS, fakeregfile_64x64_reads::checks));
+    errors += fakeregfile_64x64_reads::wrong;
     total = errors + u_axi.errors;
     $display("%s: %0d cycles, %0d with sym_out_valid wrong, %0d with sym_out_data wrong",
              test_name, cycle, valid_mismatches, word_mismatches);
     $display("%s: %0d AXI transfers, %0d axi_phase checks, %0d errors", test_name, u_axi.count, phase_checked, total);
     $display("%s: register file read enables: %0d checks on %0d register files, %0d reads, %0d wrong",
-             test_name, read_checks, read_instances, reads_seen, read_errors);
+             test_name, fakeregfile_64x64_reads::checks, fakeregfile_64x64_reads::instances,
+             fakeregfile_64x64_reads::reads, fakeregfile_64x64_reads::wrong);
     if (x_check)
       $display("%s: four-state check of %0d cycles, %0d with unknown control outputs", test_name, x_checked, x_unknown);
     if (is_workload)
@@ -1223,19 +1209,3 @@ module louvar_cpr_tb;
   end
 
 endmodule
-
-// Read enable checker, bound into every register file by the bench. It
-// reaches the bench by name and nothing inside the design.
-module louvar_cpr_read_check (
-  input logic rclk,
-  input logic ren_in
-);
-  initial louvar_cpr_tb.read_instances++;
-  always @(negedge rclk)
-    louvar_cpr_tb.read_check(ren_in);
-endmodule
-
-bind fakeregfile_64x64 louvar_cpr_read_check u_read_check (
-  .rclk(rclk),
-  .ren_in(ren_in)
-);
