@@ -13,6 +13,7 @@ cpr_tile,period_ns,0.666667
 cpr_tile,power_mw,31.6266
 cpr_tile,setup_slack_ns,7.5e-05
 cpr_tile,synth_cells,33944
+cpr_tile,tile_aspect,2
 cpr_tile,timed_endpoints,22874
 cpr_tile,wire_length_um,164710
 louvar_cpr,bench_lanes,5
