@@ -45,7 +45,10 @@ IR_RUN = OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) python3 scri
 ir-check:
 	@$(call run_check,$(IR_DIR)/ir_check.log,$(IR_RUN) $(IR_ARGS))
 
-# Cuts the M7 straps over the worst tile, leaving one of each net and then
-# none. Both must fail, and the layout as built must pass.
+# Takes away the feed points over the worst tile (the chip's M8 straps not
+# joined above it), then cuts every M7 strap over it. Both must fail, and
+# the layout as built must pass. One strap of each net left at the tile's
+# middle is printed as a probe: its drop lies just under the top's limit,
+# so it is not judged.
 ir-check-selftest:
 	@$(call run_check,$(IR_DIR)/ir_check_selftest.log,$(IR_RUN) $(IR_ARGS) --selftest)

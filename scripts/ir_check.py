@@ -955,6 +955,16 @@ def cut_straps(layout, feeds, outline, keep_one):
     return changed, changed_feeds, len(removed), dropped, lost
 
 
+def drop_feeds(layout, feeds, outline):
+    """The feed points without those over one tile, as if the M8 straps
+    above it were not joined to the top's M7 straps."""
+    x1, y1, x2, y2 = outline
+    kept = {net: [(layer, x, y) for layer, x, y in feeds[net]
+                  if not (x1 <= round(x * layout.scale) <= x2 and y1 <= round(y * layout.scale) <= y2)]
+            for net in NETS}
+    return kept, sum(len(feeds[net]) - len(kept[net]) for net in NETS)
+
+
 def selftest(layout, masters, kit, feeds, inputs, limits, options, good_failures, nets):
     lines = ["", "Self-test", "---------", ""]
     passed = True
@@ -964,12 +974,29 @@ def selftest(layout, masters, kit, feeds, inputs, limits, options, good_failures
     tile = nets["VDD"]["tile"]
     outline = macro_pins(layout, masters)[tile]["outline"]
 
-    # keep one strap of each net over the worst tile
+    # One strap of each net left at the tile's middle: a probe, not a bad
+    # input. Its drop lies just under the top's limit (1.98% with the
+    # tile's sign-off power), so the check may pass it; its figures show
+    # how the check responds.
     changed, changed_feeds, removed, dropped, lost = cut_straps(layout, feeds, outline, True)
-    text = f"one M7 strap of each net left over {tile} ({removed} cut, {dropped} vias and {lost} feed points gone)"
+    text = f"one M7 strap of each net left at the middle of {tile} ({removed} cut, {dropped} vias and {lost} feed points gone)"
     progress(f"self-test: {text}")
     try:
         bad = analyse(changed, masters, kit, changed_feeds, inputs, options)
+        failures = judge(bad, inputs, limits)
+        worst = ", ".join(f"{net} {bad[net]['tile']} {bad[net]['tile_pct']:.3f}%" for net in NETS)
+        lines.append(f"probe, not judged: {text}: worst tiles {worst}, "
+                     f"{'over a limit' if failures else 'within the limits'}")
+    except CheckError as error:
+        lines.append(f"probe, not judged: {text}: the check stopped with: {error}")
+
+    # Every feed point over the tile gone, as if the chip's M8 straps were
+    # not joined to the M7 straps above it: a bad grid, which must fail.
+    changed_feeds, lost = drop_feeds(layout, feeds, outline)
+    text = f"no feed point over {tile} ({lost} feed points gone, the M7 straps and vias kept)"
+    progress(f"self-test: {text}")
+    try:
+        bad = analyse(layout, masters, kit, changed_feeds, inputs, options)
         failures = judge(bad, inputs, limits)
         caught = [failure for failure in failures if tile in failure or "in the top" in failure]
         worst = ", ".join(f"{net} {bad[net]['tile']} {bad[net]['tile_pct']:.3f}%" for net in NETS)
