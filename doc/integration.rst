@@ -21,13 +21,13 @@ flat netlist. The SDCs source the sign-off command's helper
 file or a procedure of that name that returns the clock and the reference
 register.
 
-The block is not signed off: the release 1.0 run (Louvar-CPR closure
-record, section Final run, commit b5f31e4) ended SIGNOFF OPEN at both
-levels, on the tile's aspect goal, whose formula then named figures that no
-run measures, and on the top's ``levels`` check, which follows the tile's
-verdict. The specification's limits now take ``die_height_um /
-die_width_um`` (2.000 in that run). Every other check passed at both
-levels. Section Open items lists what stands.
+The block is signed off at both levels: the release 1.1 run (Louvar-CPR
+release 1.1 record, section Release run, commit afa77ec) ended SIGNOFF PASS
+at ``cpr_tile`` and at ``louvar_cpr``, and so did the ``--release`` runs
+of both levels on the same build. Its layouts are byte-identical to those
+of release 1.0, which ended OPEN on the tile's aspect goal alone (a
+formula in the specification's limits, since corrected). The figures
+below come from the 1.1 run. Section Open items lists what stands.
 
 Outline and pins
 ----------------
@@ -118,8 +118,8 @@ block from its netlist and SPEF rather than from these figures alone.
    ===========  ==========================  ==================  ==========================================
    clock        insertion delay (target)    skew (target)       run
    ===========  ==========================  ==================  ==========================================
-   ``clk``      509.0 ps (650 ps)           112.9 ps (120 ps)   closure, final run (commit b5f31e4)
-   ``axi_clk``  533.6 ps (765 ps)           16.2 ps (120 ps)    closure, final run (commit b5f31e4)
+   ``clk``      509.0 ps (650 ps)           112.9 ps (120 ps)   release 1.1 run (commit afa77ec)
+   ``axi_clk``  533.6 ps (765 ps)           16.2 ps (120 ps)    release 1.1 run (commit afa77ec)
    ===========  ==========================  ==================  ==========================================
 
 In test mode (``test_mode`` high) the AXI registers take ``clk`` in place
@@ -198,9 +198,9 @@ as a core output like the symbol outputs.
    ==================================  ===================  ===================  ===========================================
    level                               SS setup, hold       FF setup, hold       run
    ==================================  ===================  ===================  ===========================================
-   ``cpr_tile``                        +0.1 ps, +27.4 ps    +44.9 ps, +14.6 ps   closure, final run (commit b5f31e4)
-   ``louvar_cpr``                      +11.7 ps, +16.1 ps   +191.8 ps, +3.6 ps   closure, final run (commit b5f31e4)
-   tiles to tiles, flat, 3,252 paths   +143.0 ps, +86.1 ps  +350.1 ps, +27.8 ps  closure, own checks of the final run
+   ``cpr_tile``                        +0.1 ps, +27.4 ps    +44.9 ps, +14.6 ps   release 1.1 run (commit afa77ec)
+   ``louvar_cpr``                      +11.7 ps, +16.1 ps   +191.8 ps, +3.6 ps   release 1.1 run (commit afa77ec)
+   tiles to tiles, flat, 3,252 paths   +143.0 ps, +86.1 ps  +350.1 ps, +27.8 ps  release 1.1 run, own checks
    ==================================  ===================  ===================  ===========================================
 
 Scan and test
@@ -214,7 +214,7 @@ top's own flops. One of chains 9 and 10, as placement falls, starts at the
 divider register behind a lockup latch. Every scan flop passes the
 complement of its input, so a chain of odd length inverts.
 
-.. table:: Scan chains, from the own checks of the closure's final run
+.. table:: Scan chains, from the own checks of the release 1.1 run
 
    ==================  ====================================================
    chains              flops
@@ -255,7 +255,7 @@ M8 crossings is not part of this budget.
 The two IR-drop runs take the register files' current differently.
 Sign-off's ``power`` and ``ir`` take each register file at the power of the
 kit's typical Liberty view plus the specification's 2.5 mW
-(``power.macro_mw``), 8.2 + 2.5 = 10.7 mW each in the 1.0 release run,
+(``power.macro_mw``), 8.2 + 2.5 = 10.7 mW each in the 1.0 and 1.1 release runs,
 more than four times the 2.5 mW that the specification gives for an SRAM,
 and ``ir`` draws it at one node inside the macro. The project's own check
 (``make ir-check``) takes the specification's 2.5 mW, draws it at the
@@ -273,12 +273,12 @@ concentrated at one node.
    ========================  ======  ==========================  ==========================================
    level                     share   measured                    run
    ========================  ======  ==========================  ==========================================
-   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  closure, final run (commit b5f31e4)
+   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 1.1 run (commit afa77ec)
                                      crossings over the tile
-   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.72%     closure, final run (commit b5f31e4)
+   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.72%     release 1.1 run (commit afa77ec)
                                      (own check, each macro at
                                      its supply pins)
-   block                     3.0%    0.67% under the worst tile  closure, own IR check of the final run
+   block                     3.0%    0.66% under the worst tile  release 1.1 run, own IR check
                                      (0.12% in the top, 0.55%
                                      in the tile)
    ========================  ======  ==========================  ==========================================
@@ -299,11 +299,11 @@ this.
    =================================  ==========================  ==========================================
    item                               value                       run
    =================================  ==========================  ==========================================
-   ``louvar_cpr``, whole block        386.0 mW                    closure, final run (commit b5f31e4)
-   the eight tiles                    253.0 mW                    closure, final run (commit b5f31e4)
-   the ten register files             107.4 mW (an estimate)      closure, final run (commit b5f31e4)
-   the top's own cells                25.6 mW                     closure, final run (commit b5f31e4)
-   ``cpr_tile``, sign-off workload    31.6 mW (leakage 0.11 mW)   closure, final run (commit b5f31e4)
+   ``louvar_cpr``, whole block        386.0 mW                    release 1.1 run (commit afa77ec)
+   the eight tiles                    253.0 mW                    release 1.1 run (commit afa77ec)
+   the ten register files             107.4 mW (an estimate)      release 1.1 run (commit afa77ec)
+   the top's own cells                25.6 mW                     release 1.1 run (commit afa77ec)
+   ``cpr_tile``, sign-off workload    31.6 mW (leakage 0.11 mW)   release 1.1 run (commit afa77ec)
    =================================  ==========================  ==========================================
 
 Latency and parameters
@@ -314,9 +314,9 @@ Latency and parameters
    ==================================  ========================================  =============================================
    item                                value                                     run
    ==================================  ========================================  =============================================
-   ``LANES``                           5                                         closure, final run, bench ``workload``
-   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    closure, final run, bench ``workload``
-   latency, input pins to output pins  33 cycles of ``clk``, fixed               closure, final run, bench ``workload``
+   ``LANES``                           5                                         release 1.1 run, bench ``workload``
+   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 1.1 run, bench ``workload``
+   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 1.1 run, bench ``workload``
    ``INFO`` register                   0x00042105 (``LANES`` 5, latency 33,
                                        pilot reach 4)
    ==================================  ========================================  =============================================
@@ -401,25 +401,23 @@ estimates:
 You must replace the register file with the real memory, with its layout
 and its views at SS and FF, and time the paths above again.
 
+The register files are read only for valid words (Louvar-CPR plan, section
+Pipeline), which the testbench checks at every register file's read
+enable, so a real memory's read power follows the share of valid words.
+The write runs every cycle.
+
 Open items
 ----------
 
-* Release 1.0 ended OPEN on the tile's aspect goal, whose formula is now
-  corrected in the specification's limits, and on the top's ``levels``
-  check, which followed it. Every other sign-off check of both levels
-  passed in that run.
 * The register file model is typical only, and the memory has no layout
   (section above).
 * The DRC deck of the release run covered 236 of the top's 1,178 windows
   and 36 of the tile's 91.
-* One mutant of the top survives: a register file read in idle cycles,
-  which the specification does not rule out. It would add read power, not
-  change an output.
 * Little room is left on the tile's setup at SS (+0.1 ps) and on the
   top's ``clk`` skew (112.9 ps against 120 ps).
 * The router's own timer reads the tile's wrap-slot bound 4 to 5 ps worse
   than sign-off. Sign-off judges those paths, so this row of the pending
   list does not affect the hand-off.
 
-``signoff/pending`` holds each open item with its figure and cause, and
-the README gives where the block stands.
+``signoff/pending`` holds the router's rows with their figures and cause,
+and the README gives where the block stands.
