@@ -2,6 +2,7 @@
 """Flat clock insertion delay and skew check."""
 
 import argparse
+import re
 import sys
 
 from flat_views import CHECKS, ROOT, CheckError, flat_settings, run_session, scale_spef_net
@@ -25,6 +26,35 @@ def read_result(path):
         else:
             raise CheckError(f"{path}:{number}: unparsed line: {line}")
     return clocks
+
+
+def drop_spef_net(source, target, wanted):
+    """Copy a SPEF without the first net that wanted(name, body) takes; give its name and driver pin."""
+    text = source.read_text()
+    mapped = dict(re.findall(r"^\*(\d+) (\S+)$", text, re.M))
+    head, *nets = re.split(r"^(?=\*D_NET \*\d+ )", text, flags=re.M)
+    number = lambda body: body.split()[1][1:]
+    chosen = next((body for body in nets if wanted(mapped.get(number(body), ""), body)), None)
+    if chosen is None:
+        raise CheckError(f"no such net in {source}")
+    name = mapped.get(number(chosen), number(chosen))
+    driver = re.search(r"^\*I \*(\d+):(\S+) O ", chosen, re.M)
+    if not driver or driver.group(1) not in mapped:
+        raise CheckError(f"net {name} in {source} has no driving cell")
+    target.write_text(head + "".join(body for body in nets if body is not chosen))
+    return name, f"{mapped[driver.group(1)]}/{driver.group(2)}".replace("\\", "")
+
+
+def unannotated_caught(level, script, log, settings, timeout, driver):
+    """The line of a flat session that stopped on a driver with loads but no parasitics, or None."""
+    try:
+        run_session(level, script, log, settings, timeout)
+    except CheckError as error:
+        print(f"  {error}")
+    else:
+        return None
+    line = re.compile(rf"flat design: (\S+/)?{re.escape(driver)} drives \d+ loads without parasitics")
+    return next((text for text in log.with_suffix(".stdout").read_text().splitlines() if line.fullmatch(text)), None)
 
 
 def judge(clocks):
@@ -69,7 +99,8 @@ def main():
                         help="top database, or auto for the newest stage from the clock tree on")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each tool session")
     parser.add_argument("--selftest", action="store_true",
-                        help="also run on a tile whose first leaf clock net carries 200 times its load")
+                        help="also run on a tile whose first leaf clock net carries 200 times its load, "
+                        "and on one whose first leaf clock net has no parasitics")
     args = parser.parse_args()
 
     work = CHECKS / "clock_tree"
@@ -94,6 +125,18 @@ def main():
             if not result.is_file():
                 raise CheckError(f"the session wrote no {result}")
             verdicts[name] = judge(read_result(result))
+
+        # A leaf clock net of the tile without parasitics must stop the session.
+        if args.selftest:
+            bare_spef = work / "selftest_unannotated.spef"
+            net, driver = drop_spef_net(views["block"]["spef"], bare_spef,
+                                        lambda name, body: name.startswith("clknet_leaf_"))
+            print(f"self-test: {net} of every tile left out of the parasitics, driven by {driver}")
+            print("flat clock tree session at SS (selftest_unannotated)")
+            unannotated = unannotated_caught(
+                args.top_level, ROOT / "scripts" / "clock_tree.tcl", work / "selftest_unannotated.log",
+                dict(settings, FLAT_BLOCK_SPEF=str(bare_spef), FLAT_RESULT=str(work / "selftest_unannotated.txt"),
+                     SIGNOFF_MODE="func"), args.timeout, driver)
     except (CheckError, OSError, ValueError) as error:
         print(f"check_clock_tree: cannot check: {error}")
         print("FAIL")
@@ -112,6 +155,11 @@ def main():
             print(f"self-test: caught ({caught[0]})")
         else:
             print("self-test: NOT caught")
+            status = 1
+        if unannotated:
+            print(f"self-test: unannotated driver caught ({unannotated})")
+        else:
+            print("self-test: unannotated driver NOT caught")
             status = 1
     print("FAIL" if status else "PASS")
     return status

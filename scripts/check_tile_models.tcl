@@ -18,24 +18,9 @@ read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(MODEL_SPEF)
 
-# Stop on a driver with loads that the parasitics leave out. The unused
-# outputs of adders, which have no net, are listed as well and pass.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set unused 0
-foreach line [split $annotation \n] {
-    set line [string trim $line]
-    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} continue
-    set pattern [string map {\[ \\\[ \] \\\]} $line]
-    set driver [get_pins -quiet $pattern]
-    if {![llength $driver]} { set driver [get_ports -quiet $pattern] }
-    if {[llength $driver] != 1} { error "model paths: unparsed annotation line '$line'" }
-    set net [get_property $driver net]
-    if {$net ne "NULL" && [llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-                                           [get_ports -quiet -of_objects $net]]]} {
-        error "model paths: $line drives loads without parasitics"
-    }
-    incr unused
-}
+# Stop on a driver with loads that the parasitics leave out.
+source scripts/unannotated_drivers.tcl
+set unused [unannotated_drivers "model paths"]
 puts "model paths: $corner, $unused unannotated drivers without loads"
 
 set clock_names {}

@@ -76,7 +76,11 @@ dict for {tile names} $strap_cuts {
 }
 puts "flat design: $cut_pins strap arcs of [dict size $strap_cuts] tiles cut as false paths"
 
-with_output_to_variable annotation { report_parasitic_annotation }
-foreach line [split [string trim $annotation] \n] {
-    puts "flat design: [string trim $line]"
-}
+# drivers without parasitics
+# A driver with loads may go without parasitics only when it is named in
+# excused_drivers with its reason. None is, as every loaded net of both
+# levels has its own parasitics.
+source scripts/unannotated_drivers.tcl
+set excused_drivers {}
+set loadless [unannotated_drivers "flat design" $excused_drivers]
+puts "flat design: $loadless unannotated drivers without loads"

@@ -6,6 +6,7 @@ import re
 import sys
 from pathlib import Path
 
+from check_clock_tree import drop_spef_net, unannotated_caught
 from flat_views import CHECKS, ROOT, CheckError, flat_settings, make_value, run_session, scale_spef_net
 
 MIDDLE_REGISTERS = ("u_eb_wrap.", "u_wb_wrap.")
@@ -225,7 +226,8 @@ def main():
                         help="top database, or auto for the newest stage from the clock tree on")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each tool session")
     parser.add_argument("--selftest", action="store_true",
-                        help="also check a top with one tile moved by a database unit and a slowed channel net")
+                        help="also check a top with one tile moved by a database unit, a slowed channel net "
+                        "and a loaded net without parasitics")
     args = parser.parse_args()
 
     corners = ["ss", "ff"]
@@ -275,6 +277,18 @@ def main():
             paths = run_mode("func", dict(settings, FLAT_TOP_SPEF=str(slow)), edge_pins["func"],
                              args.top_level, args.timeout, "selftest")
             selftest.append(("slow channel", judge_paths("func", paths, corners)[0]))
+
+            # A loaded net of the top without parasitics must stop the session.
+            bare = work / "selftest_unannotated.spef"
+            net, driver = drop_spef_net(Path(settings["FLAT_TOP_SPEF"]), bare,
+                                        lambda name, body: re.search(r"^\*I \S+ I ", body, re.M))
+            print(f"self-test: top net {net} left out of the parasitics, driven by {driver}")
+            print("flat session, func mode (selftest_unannotated)")
+            line = unannotated_caught(
+                args.top_level, ROOT / "scripts" / "tile_paths.tcl", work / "selftest_unannotated.log",
+                dict(settings, FLAT_TOP_SPEF=str(bare), FLAT_RESULT=str(work / "selftest_unannotated.txt"),
+                     FLAT_EDGE_PINS=" ".join(edge_pins["func"]), SIGNOFF_MODE="func"), args.timeout, driver)
+            selftest.append(("unannotated driver", [(("unannotated", driver), line)] if line else []))
     except (CheckError, OSError, ValueError) as error:
         print(f"flat_timing: cannot check: {error}")
         print("FAIL")
