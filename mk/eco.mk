@@ -29,7 +29,17 @@ $(ECO_SRC)/applied.txt: $(ECO_SRC)/inputs.sha
 	@find $(ECO_SRC) -name '*.orig' -delete
 	@printf '%s\n' $(ECO_PATCHES) > $@
 
-eco-src: $(ECO_SRC)/applied.txt
+# The ECO's design description names the patched copy.
+ECO_DESIGN := $(ECO_OUT)/design.json
+
+$(ECO_DESIGN): $(ECO_SRC)/applied.txt
+	@python3 -c 'import json, re, sys; \
+	  prefix = lambda value: re.sub(r"^(rtl|tb|sim|model|tests)/", sys.argv[2] + r"/\1/", value) if isinstance(value, str) else value; \
+	  walk = lambda node: {k: walk(v) for k, v in node.items()} if isinstance(node, dict) else [walk(v) for v in node] if isinstance(node, list) else prefix(node); \
+	  json.dump(walk(json.load(open(sys.argv[1]))), open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+	@echo "eco: wrote $@"
+
+eco-src: $(ECO_SRC)/applied.txt $(ECO_DESIGN)
 
 # The top's level settings apply, with the patched RTL and the ECO's own
 # build folder.

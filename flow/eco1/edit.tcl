@@ -33,7 +33,7 @@ proc port_net {port} {
 
 proc new_net {name} {
     if {[dict exists $::nets $name]} { return [dict get $::nets $name] }
-    set net [odb::dbNet_create $::block eco1_$name]
+    set net [odb::dbNet_create $::block eco1_net_$name]
     dict set ::nets $name $net
     return $net
 }

@@ -3,6 +3,8 @@
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set hold_count 0
 set added {}
 set removed {}
 
@@ -27,7 +29,8 @@ route_changes
 # input pin of the hold path nearest the end that has setup slack for it
 # (40 ps a buffer at SS and 20 ps to spare), so late inputs that share the end's
 # cone keep their time. The buffers go into free sites beside the end's
-# cell and are routed again.
+# cell and are routed again. They are made by hand, so that no other
+# cell moves to make room.
 set rates [dict create ss 16.0 ff 9.0]
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
@@ -62,10 +65,19 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
         if {$pin eq ""} { error "eco route: no pin on the hold path of $name has setup slack for $count buffers" }
+        set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set load_pin [$load findITerm [get_property [get_property $pin liberty_port] name]]
+        set wire [[$load_pin getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         for {set step 0} {$step < $count} {incr step} {
-            set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-                            -buffer_name eco1_hold -net_name eco1_hold]
-            lappend buffers [list [$block findInst [get_full_name $buffer]] $cell]
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco1_hold_[incr hold_count]]
+            set net [$load_pin getNet]
+            set buffered [odb::dbNet_create $block eco1_net_hold_$hold_count]
+            $load_pin disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffered
+            $load_pin connect $buffered
+            lappend buffers [list $buffer $cell]
         }
         puts "eco route: $count buffers ahead of [get_full_name $pin] for $name"
     }
