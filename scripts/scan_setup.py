@@ -46,8 +46,8 @@ def newest_netlist(level):
     return max(found, key=lambda path: path.stat().st_mtime_ns)
 
 
-def read_chains(level):
-    report = ROOT / make_value("OUT", level) / "scan_stitch" / "chains.txt"
+def read_chains(level, report=None):
+    report = Path(report) if report else ROOT / make_value("OUT", level) / "scan_stitch" / "chains.txt"
     if not report.is_file():
         raise SetupError(f"no chain report {report}")
     chains = {}
@@ -115,6 +115,7 @@ def main():
     parser.add_argument("level", help="cpr_tile or louvar_cpr")
     parser.add_argument("--netlist", help="the level's stitched netlist; default the newest stage from scan_stitch on")
     parser.add_argument("--tile-netlist", help="the tile's netlist for a level that holds tiles")
+    parser.add_argument("--chains", help="the level's chain report; default its scan stitch's, an ECO writes its own")
     parser.add_argument("--out", required=True, help="folder for the generated inputs")
     args = parser.parse_args()
 
@@ -133,7 +134,7 @@ def main():
         if not netlist.is_file():
             raise SetupError(f"no netlist {netlist}")
         files = [netlist]
-        chains, report = read_chains(args.level)
+        chains, report = read_chains(args.level, args.chains)
         print(f"scan setup: {args.level} netlist {netlist}")
         print(f"scan setup: chain lengths from {report}")
         defines = []

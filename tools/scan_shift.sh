@@ -2,7 +2,7 @@
 # Scan shift simulation in Poppy
 set -u
 
-usage="usage: tools/scan_shift.sh cpr_tile|louvar_cpr [--netlist FILE] [--tile-netlist FILE] [--selftest]"
+usage="usage: tools/scan_shift.sh cpr_tile|louvar_cpr [--netlist FILE] [--tile-netlist FILE] [--chains FILE] [--out DIR] [--selftest]"
 cd "$(dirname "$0")/.." || exit 2
 level=${1:-}
 case "$level" in
@@ -11,16 +11,20 @@ case "$level" in
 esac
 netlist=""
 tile_netlist=""
+chains_file=""
+out=""
 selftest=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=${2:-}; shift 2 ;;
     --tile-netlist) tile_netlist=${2:-}; shift 2 ;;
+    --chains) chains_file=${2:-}; shift 2 ;;
+    --out) out=${2:-}; shift 2 ;;
     --selftest) selftest=1; shift ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
-out=build/checks/scan/$level
+[ -n "$out" ] || out=build/checks/scan/$level
 time_limit=${SCAN_TIME_LIMIT:-3600}
 
 for tool in poppy python3 timeout; do
@@ -63,6 +67,7 @@ simulate() {
 args=()
 [ -n "$netlist" ] && args+=(--netlist "$netlist")
 [ -n "$tile_netlist" ] && args+=(--tile-netlist "$tile_netlist")
+[ -n "$chains_file" ] && args+=(--chains "$chains_file")
 simulate "$out" "${args[@]}"
 status=$?
 
@@ -80,6 +85,7 @@ if [ "$selftest" -eq 1 ]; then
     echo "scan_shift: self-test with the first SI of $source_netlist tied low"
     bad_args=(--netlist "$bad/netlist.v")
     [ -n "$tile_netlist" ] && bad_args+=(--tile-netlist "$tile_netlist")
+    [ -n "$chains_file" ] && bad_args+=(--chains "$chains_file")
     simulate "$bad" "${bad_args[@]}"
     case $? in
       1) echo "scan_shift: self-test caught" ;;
