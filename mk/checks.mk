@@ -1,8 +1,7 @@
 # Own checks
 
 # Reports go to CHECKS_DIR, and the checks that run the router or the
-# simulator keep their working files beside them. The scan shift script
-# keeps its simulation under build/checks/scan whatever CHECKS_DIR says.
+# simulator keep their working files beside them.
 CHECKS_DIR ?= build/checks
 
 # Each check reads the databases of one stage of both levels, the filled
@@ -18,6 +17,15 @@ TOP_LEVEL := louvar_cpr
 
 # Arguments: level, stage, extension.
 stage_file = $(BUILD_ROOT)/$(1)/$(2)/$(2).$(3)
+
+# The top's database may come from another build folder and stage, such as
+# an ECO's (TOP_CHECK_DIR=louvar_cpr_eco1 TOP_CHECK_STAGE=eco_fill), with
+# its own chain report in TOP_CHAINS. Arguments: stage, extension.
+TOP_CHECK_DIR ?= $(TOP_LEVEL)
+TOP_CHECK_STAGE ?=
+TOP_CHAINS ?=
+top_file = $(call stage_file,$(TOP_CHECK_DIR),$(or $(TOP_CHECK_STAGE),$(1)),$(2))
+level_file = $(if $(filter $(LEVEL),$(TOP_LEVEL)),$(call top_file,$(1),$(2)),$(call stage_file,$(LEVEL),$(1),$(2)))
 
 # Run a check with its output shown as it comes and kept in a report.
 # Arguments: report, command. The recipe ends with the check's status,
@@ -65,7 +73,7 @@ own-checks-selftest:
 
 # hold buffer and SLVT shares
 # The levels are checked one at a time, each with its own LEFS.
-SHARES_ARGS = --def $(call stage_file,$(LEVEL),$(SHARES_STAGE),def) --lef "$(LEFS)"
+SHARES_ARGS = --def $(call level_file,$(SHARES_STAGE),def) --lef "$(LEFS)"
 
 check-shares:
 	+@failed=""; \
@@ -90,7 +98,7 @@ level-shares-selftest:
 # tree on, which is not the filled one after a rerun of the route, so
 # both levels' databases are named.
 flat_databases = --top-level $(TOP_LEVEL) --tile-db $(call stage_file,$(TILE_LEVEL),$(1),odb) \
-  --top-db $(call stage_file,$(TOP_LEVEL),$(1),odb)
+  --top-db $(call top_file,$(1),odb)
 FLAT_RUN = CHECKS_DIR=$(CHECKS_DIR) python3
 
 check-clock-tree:
@@ -108,8 +116,10 @@ flat-timing-selftest:
 # scan shift simulation
 # A level that holds tiles runs its chains through them, so its bench
 # also takes the tile's netlist of the same stage.
-SCAN_ARGS = $(LEVEL) --netlist $(call stage_file,$(LEVEL),$(SCAN_STAGE),v) \
-  $(if $(BLACKBOXES),--tile-netlist $(call stage_file,$(TILE_LEVEL),$(SCAN_STAGE),v))
+SCAN_ARGS = $(LEVEL) --netlist $(call level_file,$(SCAN_STAGE),v) \
+  $(if $(BLACKBOXES),--tile-netlist $(call stage_file,$(TILE_LEVEL),$(SCAN_STAGE),v)) \
+  $(if $(and $(filter $(LEVEL),$(TOP_LEVEL)),$(TOP_CHAINS)),--chains $(TOP_CHAINS)) \
+  --out $(CHECKS_DIR)/scan/$(LEVEL)
 
 scan-shift:
 	+@failed=""; \
@@ -130,14 +140,16 @@ level-scan-shift-selftest:
 	@$(call run_check,$(CHECKS_DIR)/scan_$(LEVEL)_selftest.txt,tools/scan_shift.sh $(SCAN_ARGS) --selftest)
 
 # four-state simulation of the RTL
-# No control output may be unknown after the resets of the case.
+# No control output may be unknown after the resets of the case. An ECO
+# runs the copy of the script in its patched sources, on that RTL.
 FOUR_STATE_CASE ?= reset_both
+FOUR_STATE_SCRIPT ?= tools/four_state.sh
 
 four-state:
-	@$(call run_check,$(CHECKS_DIR)/four_state.txt,tools/four_state.sh $(FOUR_STATE_CASE))
+	@$(call run_check,$(CHECKS_DIR)/four_state.txt,$(FOUR_STATE_SCRIPT) $(FOUR_STATE_CASE))
 
 four-state-selftest:
-	@$(call run_check,$(CHECKS_DIR)/four_state_selftest.txt,tools/four_state.sh --selftest $(FOUR_STATE_CASE))
+	@$(call run_check,$(CHECKS_DIR)/four_state_selftest.txt,$(FOUR_STATE_SCRIPT) --selftest $(FOUR_STATE_CASE))
 
 # The bench's register file read check, seen to fail on copies of the delay
 # line with one register file's read enable stuck at 1 and at 0.

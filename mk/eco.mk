@@ -12,8 +12,11 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_COPIED := design.json rtl tb sim model tests tools
 ECO_START := $(BUILD_ROOT)/louvar_cpr/fill/fill.odb
 ECO_FLOW := flow/$(ECO_NAME)
+ECO_REVISION := 0x01
+ECO_GDS := $(ECO_OUT)/eco_gds/louvar_cpr.gds
 
-.PHONY: eco eco-src eco-level eco-build
+.PHONY: eco eco-src eco-level eco-build eco-design-checks eco-equiv eco-check eco-signoff eco-own-checks \
+  eco-own-checks-selftest eco-scan-shift eco-four-state
 
 # patched copy
 $(ECO_SRC)/inputs.sha: FORCE $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' 2> /dev/null | sort)
@@ -41,14 +44,51 @@ $(ECO_DESIGN): $(ECO_SRC)/applied.txt
 
 eco-src: $(ECO_SRC)/applied.txt $(ECO_DESIGN)
 
-# The top's level settings apply, with the patched RTL and the ECO's own
-# build folder.
+# Targets of the ECO run with the top's level settings, the patched RTL
+# and the ECO's own build folder: make eco builds it to GDS.
+ECO_GOAL ?= eco-build
+
 eco: eco-src
-	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr
+	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr ECO_GOAL=eco-build
 
 eco-level:
-	+@$(MAKE) --no-print-directory eco-build LEVEL=louvar_cpr OUT=$(ECO_OUT) \
+	+@$(MAKE) --no-print-directory $(ECO_GOAL) LEVEL=louvar_cpr OUT=$(ECO_OUT) \
 	  RTL_FILES="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))"
+
+# design checks and equivalence of the final stage, as for the levels
+eco-design-checks: eco-src
+	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr ECO_GOAL="$(ECO_OUT)/checks/design.txt DESIGN_STAGE=eco_fill"
+	python3 scripts/check_flow.py --level $(ECO_LEVEL) --stage eco_fill --build $(BUILD_ROOT) --routed \
+	  --design $(ECO_OUT)/checks/design.txt --design-log $(ECO_OUT)/checks/design.log
+
+eco-equiv: eco-src
+	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr ECO_GOAL="equiv EQUIV_NETLIST=$(ECO_FINAL).v"
+
+# floorplan and scan targets on the ECO's final layout
+eco-check:
+	+@$(MAKE) --no-print-directory check LEVEL=louvar_cpr CHECK_DEF=$(ECO_FINAL).def
+
+# whole sign-off of the ECO, after the tile's
+eco-signoff: eco
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_OUT)/signoff_full
+
+# The own checks on the ECO's database, with the patched RTL's four-state
+# run and the ECO's sign-off power report for the IR drop.
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(BUILD_ROOT)/checks/$(ECO_NAME) TOP_CHECK_DIR=$(ECO_LEVEL) TOP_CHECK_STAGE=eco_fill \
+  TOP_CHAINS=$(ECO_OUT)/eco_edit/chains.txt IR_DEF=$(ECO_FINAL).def \
+  IR_POWER_REPORT=$(ECO_OUT)/signoff_full/power/instances.tsv FOUR_STATE_SCRIPT=$(ECO_SRC)/tools/four_state.sh
+
+eco-scan-shift: eco-src
+	+@$(MAKE) --no-print-directory level-scan-shift LEVEL=louvar_cpr $(ECO_CHECK_SETTINGS)
+
+eco-four-state: eco-src
+	+@$(MAKE) --no-print-directory four-state $(ECO_CHECK_SETTINGS)
+
+eco-own-checks: eco-src
+	+@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
+
+eco-own-checks-selftest: eco-src
+	+@$(MAKE) --no-print-directory own-checks-selftest $(ECO_CHECK_SETTINGS)
 
 # ECO stages
 # They run inside eco-build, where OUT is the ECO's folder. Each starts
@@ -82,7 +122,6 @@ $(eval $(call eco_stage,eco_fill,$(ECO_OUT)/eco_route/eco_route.odb,$(ECO_FILL_S
 $(ECO_FINAL).v $(ECO_FINAL).def: $(ECO_FINAL).odb
 
 # GDS of the ECO, merged as the release's
-ECO_GDS := $(ECO_OUT)/eco_gds/$(TOP).gds
 
 $(ECO_OUT)/eco_gds/inputs.sha: FORCE $(ECO_FINAL).odb flow/common/merge_gds.py $(MACRO_GDS) $(COMMON_INPUTS)
 	$(write_digest)

@@ -6,10 +6,10 @@
 # it. The views that it writes itself are made again only when the
 # content of their inputs changes.
 HANDOFF_DIR := $(BUILD_ROOT)/handoff
-HANDOFF_LEVELS := cpr_tile louvar_cpr
 HANDOFF_WORK := $(OUT)/handoff
-FINAL_DB := $(OUT)/fill/fill.odb
-FINAL_NETLIST := $(OUT)/fill/fill.v
+FINAL_STAGE ?= fill
+FINAL_DB := $(OUT)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+FINAL_NETLIST := $(OUT)/$(FINAL_STAGE)/$(FINAL_STAGE).v
 SPEF_CORNERS := ss ff tt
 
 # A level that a parent places hands off the LEF and Liberty of its own
@@ -95,9 +95,9 @@ handoff_views = \
   view|sdc|sdc/$(notdir $(SDC_SHIFT))|$(SDC_SHIFT) \
   $(foreach corner,$(VIEW_CORNERS),liberty|lib/$(TOP)_$(corner).lib|$(TOP)|$(corner)|$(notdir $(VIEW_DB))) \
   views_sdc|$(VIEW_SDC) \
-  fresh|$(OUT)/gds/inputs.sha|$(FINAL_DB) \
-  $(foreach file,$(MACRO_GDS),fresh|$(OUT)/gds/inputs.sha|$(file)) \
-  $(foreach file,$(sort $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF)),fresh|$(OUT)/fill/inputs.sha|$(file)) \
+  fresh|$(dir $(GDS_FILE))inputs.sha|$(FINAL_DB) \
+  $(foreach file,$(MACRO_GDS),fresh|$(dir $(GDS_FILE))inputs.sha|$(file)) \
+  $(foreach file,$(sort $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF)),fresh|$(OUT)/$(FINAL_STAGE)/inputs.sha|$(file)) \
   $(if $(filter $(LEVEL),$(PLACED_LEVELS)),fresh|$(OUT)/abstract/inputs.sha|$(ABSTRACT_DB)) \
   $(foreach block,$(BLOCK_LEVELS),flat|verilog/$(TOP)_flat.v|$(FINAL_NETLIST)|$(BUILD_ROOT)/$(block)/fill/fill.v) \
   $(foreach block,$(BLOCK_LEVELS),gds_block|gds/$(TOP).gds|$(TOP)|gds/$(block).gds|$(block)|verilog/$(TOP).v) \
@@ -112,12 +112,17 @@ handoff-level: $(SPEF_FILES) $(if $(filter $(LEVEL),$(PLACED_LEVELS)),,$(VIEW_LE
 	@mv $(HANDOFF_LIST).new $(HANDOFF_LIST)
 	@echo "handoff: $(LEVEL) views listed in $(HANDOFF_LIST)"
 
+# The top hands off its latest layout, release 1.1's filled top with ECO 1,
+# and the manifest names the revision that INFO[31:24] reads.
+HANDOFF_TOP_GOAL := eco-level LEVEL=louvar_cpr ECO_GOAL="handoff-level FINAL_STAGE=eco_fill GDS_FILE=$(ECO_GDS)"
+HANDOFF_LISTS := $(BUILD_ROOT)/$(TILE_LEVEL)/handoff/views.txt $(ECO_OUT)/handoff/views.txt
 HANDOFF_GATHER = python3 scripts/handoff_gather.py --out $(HANDOFF_DIR) \
-  $(foreach level,$(HANDOFF_LEVELS),--list $(BUILD_ROOT)/$(level)/handoff/views.txt)
+  --revision "$(ECO_REVISION) ($(ECO_NAME), release 1.2)" $(foreach list,$(HANDOFF_LISTS),--list $(list))
 
 # The tile goes first, as the top's checks read its views.
-handoff:
-	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
+handoff: eco-src
+	+@$(MAKE) --no-print-directory handoff-level LEVEL=$(TILE_LEVEL)
+	+@$(MAKE) --no-print-directory $(HANDOFF_TOP_GOAL)
 	$(HANDOFF_GATHER)
 
 # older name
@@ -125,8 +130,9 @@ handoff-all: handoff
 
 # The self-test gathers as above, then checks copies of the lists with
 # one fault each, which must all be caught.
-handoff-selftest:
-	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
+handoff-selftest: eco-src
+	+@$(MAKE) --no-print-directory handoff-level LEVEL=$(TILE_LEVEL)
+	+@$(MAKE) --no-print-directory $(HANDOFF_TOP_GOAL)
 	@$(call run_check,$(CHECKS_DIR)/handoff_selftest.txt,$(HANDOFF_GATHER) --selftest $(CHECKS_DIR)/handoff_selftest)
 
 # tile timing models against flat timing

@@ -1,8 +1,9 @@
-# Sign-off of both levels
+# Sign-off of both levels and of the ECO
 
 # The tile is built and signed off first, since the top takes its views
-# and its GDS. Every step runs even after one fails, and the run fails at
-# the end with the list of failed steps.
+# and its GDS, and the released top before the ECO that starts from it.
+# Every step runs even after one fails, and the run fails at the end with
+# the list of failed steps.
 .PHONY: signoff
 
 signoff:
@@ -12,5 +13,7 @@ signoff:
 	$(call run_step,signoff-level LEVEL=cpr_tile); \
 	$(call run_step,gds LEVEL=louvar_cpr); \
 	$(call run_step,signoff-level LEVEL=louvar_cpr); \
+	$(call run_step,eco-signoff); \
 	$(call run_step,own-checks); \
+	$(call run_step,eco-own-checks); \
 	$(call report_steps,signoff)

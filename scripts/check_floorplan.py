@@ -210,8 +210,8 @@ def check_utilization(design, sizes, sites, classes, target, tolerance, failures
     for name, component in design["components"].items():
         if component["master"] not in sizes:
             raise CheckError(f"cell {component['master']} of {name} not in the LEF files")
-        # macros stand on no row
-        if classes.get(component["master"], "").startswith("BLOCK"):
+        # macros stand on no row, and fillers of a filled layout hold no logic
+        if classes.get(component["master"], "").startswith(("BLOCK", "CORE SPACER")):
             continue
         width, height = sizes[component["master"]]
         cell_area += width * height

@@ -7,8 +7,9 @@ import sys
 import tempfile
 from pathlib import Path
 
-# The router's hold repair names each buffer it adds hold<N>.
-HOLD_NAME = r"hold\d+"
+# The router's hold repair names each buffer it adds hold<N>, and the
+# route stage of ECO 1 eco1_hold_<N>.
+HOLD_NAME = r"hold\d+|eco1_hold_\d+"
 HOLD_AREA_MAX = 7.0
 SLVT_SHARE_MAX = 35.0
 

@@ -304,6 +304,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
     parser.add_argument("--list", action="append", required=True, help="a level's list of views")
+    parser.add_argument("--revision", required=True, help="the design's revision, as INFO[31:24] reads it")
     parser.add_argument("--selftest", metavar="WORK",
                         help="also check copies of the lists with one fault each, in the folder WORK")
     args = parser.parse_args()
@@ -358,6 +359,7 @@ def main():
         manifest = out / "MANIFEST.tsv"
         with open(manifest, "w") as handle:
             handle.write("# Louvar-CPR hand-off views\n")
+            handle.write(f"# revision {args.revision}\n")
             for line in commit_note() + notes:
                 handle.write(line + "\n")
             handle.write("# written " + datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")

@@ -24,14 +24,14 @@ route_changes
 # The new logic hangs on the input buffers of the AXI ports, ahead of the
 # hold buffers that the release put on the other loads, so its ends can
 # miss hold. Each end under the margin gets a chain of buffers, as many as
-# its miss needs at the slower of two rates per buffer (16 ps at SS, 9 ps
-# at FF, below what one BUFx2 gives on a short wire). The chain goes on the
+# its miss needs at the slower of two rates per buffer (24 ps at SS, 12 ps
+# at FF, a little under the 27.6 and 12.7 ps that six BUFx2 gave here). The chain goes on the
 # input pin of the hold path nearest the end that has setup slack for it
 # (40 ps a buffer at SS and 20 ps to spare), so late inputs that share the end's
 # cone keep their time. The buffers go into free sites beside the end's
 # cell and are routed again. They are made by hand, so that no other
 # cell moves to make room.
-set rates [dict create ss 16.0 ff 9.0]
+set rates [dict create ss 24.0 ff 12.0]
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
     set needs [dict create]
