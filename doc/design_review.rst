@@ -181,3 +181,116 @@ Second reading
      - Every tile registers its west neighbor's fine phase at stage 21 and
        compares at stage 22, one more cycle of latency.
      - bench ``offset``; ``scripts/flat_timing.py`` on the wrap segments
+
+ECO 1 review
+------------
+
+ECO 1 (SLVERR on addresses without a register, revision in ``INFO``) was
+reviewed before its RTL patch was taken, by a reviewer who had no part in
+it and had the requirements, the plan, the specification, the released
+slave and the proposed patch. The cases worked through were resets of
+either domain in mid-transfer, a read and a write at one handshake edge,
+the first access after each reset, scan, the outputs that become live, and
+``INFO``. The patch was right in each of them. The findings are in what has
+to go with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A read of ``INFO`` on a layout with only the two flops added and the
+       ties removed. The D cone of ``s_axi_rdata[24]`` has no term for
+       address 0x00, no write decode exists for 0x00 and 0x14 to 0x1C, no
+       read decode for 0x20, and the scan flops have only QN. ``INFO``
+       would read 0x00042105 and those writes would have no decode.
+     - serious
+     - The edit adds the whole change: both decodes, each flop's load and
+       reset logic in the polarity that QN needs, and the revision term on
+       ``s_axi_rdata[24]``. The final netlist is proved equal to the patched
+       RTL.
+     - ``make eco-equiv``; sign-off ``equiv``, ``rtl`` and ``gatesim`` of
+       the ECO; bench ``axi``
+   * - E2
+     - The released tests fail on the patch: the unit bench and the top
+       bench's master require OKAY on every response, and the expected
+       ``INFO``, the model's ``info_value`` and ``tests/test_model.py`` have
+       a zero top byte.
+     - serious
+     - The specification and the reference model change first, then both
+       benches take the expected response from the address. All of it is a
+       patch in ``eco/eco1``.
+     - model tests; every bench run on the RTL and the netlists of the ECO
+   * - E3
+     - The reset and hold of the response bits cannot be seen: the benches
+       read them only with a valid high, so a mutant with the reset lost or
+       a load without ``read_now`` passes, and the four-state run does not
+       list the two buses.
+     - minor
+     - The specification states that both read OKAY after an AXI reset and
+       hold the last response. The bench checks them at every ``axi_clk``
+       edge and in its hold check, and the four-state list has them.
+     - sign-off ``mutants`` of the ECO; ``make eco-four-state``; bench
+       ``axi``
+   * - E4
+     - The scan shift of the ECO's netlist read the release's chain report
+       (799 flops in chain 9) and looked for the pattern two cycles early.
+     - minor
+     - The ECO writes its own chain report, and the shift simulation takes
+       it.
+     - ``make eco-scan-shift`` (chain 9 in 801 cycles; with the release's
+       report it fails)
+   * - E5
+     - A new flop in chain 9 between the divider register and the lockup
+       latch behind it loses the latch and misses shift hold by about the
+       180 ps between the two clocks.
+     - minor
+     - Each new flop goes right behind the valid flop whose response it
+       carries, after the latch, on the same clock leaf.
+     - sign-off ``slack`` in mode ``shift`` at FF on the ECO; ``make
+       eco-scan-shift``
+   * - E6
+     - The hand-off views of release 1.1 mark all four response bits
+       constant, with no timing arc, and the sign-off configuration allows
+       them as constant outputs.
+     - minor
+     - The views are written again from the ECO's database, with clock arcs
+       on bit 1. The allowance covers bit 0 alone.
+     - sign-off ``structure`` of the ECO; ``make handoff`` (arcs from
+       ``clk`` on ``s_axi_rresp[1]`` and ``s_axi_bresp[1]``)
+   * - E7
+     - A byte read of the revision at 0x03 now answers SLVERR, and a window
+       larger than 256 bytes aliases (0x104 writes ``FORMAT``).
+     - minor
+     - The specification states word access at aligned addresses and a
+       window of 256 bytes, or DECERR above it.
+     - bench ``axi`` (all 256 addresses read and written)
+
+From the review of release 1.1
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The flat clock tree session and the flat timing sessions printed
+       ``Found 294 unannotated drivers`` and went on, so a net without
+       parasitics would pass unseen there, while the tile model check
+       judged the same message.
+     - minor
+     - All three sessions share one procedure: every unannotated driver
+       must have no loads or be named with its reason (none is), else the
+       session fails.
+     - ``make check-clock-tree-selftest`` and ``make flat-timing-selftest``
+       (a SPEF copy with one loaded net's parasitics cut fails each)

@@ -362,8 +362,17 @@ Registers
 ---------
 
 The AXI4-Lite slave decodes the full 8-bit address. Registers sit at the
-addresses below, and every other address reads as zero and ignores writes.
-Every response is OKAY. Write strobes are honoured byte by byte.
+addresses below and are read and written as 32-bit words. Every other
+address, an unaligned one such as 0x01 or 0x03 included, has no register:
+a read returns zero and a write changes nothing. Write strobes are honoured
+byte by byte.
+
+A read or a write of an address with a register answers OKAY (``2'b00``), a
+write to a read-only register and a read of ``SLIP_CLEAR`` included. An
+address without a register answers SLVERR (``2'b10``), from revision 1 on.
+Bit 0 of ``s_axi_rresp`` and ``s_axi_bresp`` is always 0. The slave sees 8
+address bits, so give it a window of 256 bytes, or have the interconnect
+answer DECERR above it: in a larger window the addresses alias.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +386,10 @@ Every response is OKAY. Write strobes are honoured byte by byte.
    * - 0x00
      - ``INFO``
      - RO
-     - ``[7:0]`` LANES, ``[15:8]`` latency, ``[23:16]`` R
-     - 0x00042105
-     - build figures
+     - ``[7:0]`` LANES, ``[15:8]`` latency, ``[23:16]`` R, ``[31:24]``
+       revision
+     - 0x01042105
+     - build figures and the design's revision
    * - 0x04
      - ``FORMAT``
      - RW
@@ -433,6 +443,27 @@ Unused bits read as zero. The slip counters are core registers and are reset
 by ``rst_n``, not by ``s_axi_aresetn``. The other read-write registers are reset
 by ``s_axi_aresetn``.
 
+Revisions
+~~~~~~~~~
+
+``INFO[31:24]`` tells software which behaviour the slave has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - ``INFO``
+     - address without a register
+   * - 0
+     - 1.0 and 1.1
+     - 0x00042105
+     - OKAY, reads zero, write ignored
+   * - 1
+     - 1.2 (ECO 1)
+     - 0x01042105
+     - SLVERR, reads zero, write ignored
+
 Handshakes
 ~~~~~~~~~~
 
@@ -448,12 +479,20 @@ request at a time on each side:
   ``ARREADY`` rises for one cycle. At the next edge (the handshake edge) the
   register is read, and ``RVALID`` rises there with the data and holds until
   ``RREADY``.
+* ``s_axi_rresp`` and ``s_axi_bresp`` change only at the handshake edge of
+  their channel, together with ``RVALID`` or ``BVALID``, and hold the last
+  response until the next one. After an AXI reset they read OKAY until the
+  first response. A core reset alone leaves them as they are.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 * A read and a write of one register with the same handshake edge: the read
   returns the value from before the write.
+* A read and a write with the same handshake edge each answer by their own
+  address, so one can answer SLVERR and the other OKAY. When both name one
+  address without a register, both answer SLVERR, the read returns zero and
+  nothing is written.
 * A read of a slip counter returns its value as it was just before the read's
   handshake edge; a slip counted at that same edge shows in the next read.
 * ``SLIP_CLEAR`` written at the handshake edge ``e`` clears the counters at

@@ -365,3 +365,36 @@ run record of that name):
 The placed area needs 7 um2 more core than the trial outline gives, which
 is under one row, so the tile keeps its outline and the top, which is
 derived from the tile's width and height, keeps its own.
+
+Changes after release
+---------------------
+
+Release 1.1 is the frozen design. Its RTL, bench and flow stay as they
+are, so that ``make`` rebuilds it exactly, and each later change is an ECO:
+patches in ``eco/`` that ``make`` applies to a copy of the sources, and a
+script on the top's final database. The tile is never touched.
+
+ECO 1 (release 1.2, revision 1) answers SLVERR on addresses without a
+register and puts the revision in ``INFO[31:24]`` (:doc:`interface`,
+section Registers). Bit 1 of each response becomes a scan flop on
+``axi_clk``, reset by ``s_axi_aresetn`` and loaded at its channel's
+handshake edge, and the read data bit 24 takes the revision term. The
+change is made as follows:
+
+* ``flow/eco1/edit.tcl`` adds the 20 cells of the change by hand: the two
+  flops, eight gates for each flop's address decode, load and reset, and
+  two for the revision bit. The tie cells of the two response bits go. The
+  new flops take the clock leaf and scan enable of the valid flop whose
+  response they carry.
+* ``flow/eco1/free_sites.tcl`` places each new cell on the run of fillers
+  nearest its anchor that is exactly as wide as the cell, so no start cell
+  moves.
+* ``flow/eco1/scan.tcl`` puts each new flop in chain 9 right behind that
+  valid flop. Chain 9 is the only chain with flops near the slave, and it
+  grows from 799 to 801 flops. The shift length is still set by the tile
+  chains of 4,344 and 4,352 flops.
+* ``flow/eco1/route.tcl`` routes the new and touched nets, then adds hold
+  buffers where the new logic hangs on the AXI input buffers ahead of the
+  release's own hold buffers, and routes again.
+
+The revision number goes up by one with each ECO that software can see.
