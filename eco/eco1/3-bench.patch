@@ -1,6 +1,6 @@
 --- a/tb/cpr_axi_master.sv
 +++ b/tb/cpr_axi_master.sv
-@@ -29,6 +29,7 @@ module cpr_axi_master #(
+@@ -29,6 +29,7 @@
    logic [7:0]  address [OPERATIONS];
    logic [31:0] data [OPERATIONS];
    logic [3:0]  strobe [OPERATIONS];
@@ -8,7 +8,7 @@
    int          raise_edge [OPERATIONS];
    int          expected_edge [OPERATIONS];
    string       label [OPERATIONS];
-@@ -76,6 +77,13 @@ module cpr_axi_master #(
+@@ -76,6 +77,13 @@
    bit          data_waiting = 0;
    logic [31:0] data_held = 0;
  
@@ -22,7 +22,7 @@
    int errors = 0;
    int messages = 0;
    bit monitoring = 0;
-@@ -99,9 +107,10 @@ module cpr_axi_master #(
+@@ -99,9 +107,10 @@
        $display("AXI edge %0d: %s", edge_number, text);
    endfunction
  
@@ -35,7 +35,7 @@
      int index;
      index = count;
      if (index >= OPERATIONS) begin
-@@ -113,6 +122,7 @@ module cpr_axi_master #(
+@@ -113,6 +122,7 @@
      address[index] = where;
      data[index] = value;
      strobe[index] = bytes;
@@ -43,7 +43,7 @@
      raise_edge[index] = raise;
      expected_edge[index] = handshake;
      label[index] = name;
-@@ -170,6 +180,7 @@ module cpr_axi_master #(
+@@ -170,6 +180,7 @@
          write_active = NONE;
          write_now = 1;
          write_now_operation = index;
@@ -51,7 +51,7 @@
          next_awvalid = 0;
          next_wvalid = 0;
          if (expected_edge[index] != NONE && expected_edge[index] != edge_number)
-@@ -189,8 +200,10 @@ module cpr_axi_master #(
+@@ -189,8 +200,10 @@
          index = write_waiting.pop_front();
          response_at[index] = edge_number;
          responses[index]++;
@@ -64,7 +64,7 @@
        end else begin
          complain(edge_number, "write response with no write waiting for it");
        end
-@@ -207,6 +220,7 @@ module cpr_axi_master #(
+@@ -207,6 +220,7 @@
          read_active = NONE;
          read_now = 1;
          read_now_operation = index;
@@ -72,7 +72,7 @@
          next_arvalid = 0;
          if (expected_edge[index] != NONE && expected_edge[index] != edge_number)
            complain(edge_number, $sformatf("read '%s' handshake at edge %0d, expected at edge %0d",
-@@ -226,8 +240,10 @@ module cpr_axi_master #(
+@@ -226,8 +240,10 @@
          response_at[index] = edge_number;
          responses[index]++;
          read_data[index] = rdata;
@@ -85,7 +85,7 @@
        end else begin
          complain(edge_number, "read data with no read waiting for it");
        end
-@@ -242,6 +258,15 @@ module cpr_axi_master #(
+@@ -242,6 +258,15 @@
    function automatic void step(int edge_number, logic phase, logic aresetn_now, logic aresetn_next);
      int index;
  
@@ -101,7 +101,7 @@
      // apply what the last axi_clk edge decided
      awvalid = next_awvalid;
      awaddr = next_awaddr;
-@@ -280,8 +305,13 @@ module cpr_axi_master #(
+@@ -280,8 +305,13 @@
      end
      if (phase !== 1'b1)
        return;
@@ -118,7 +118,7 @@
      next_bready = bready_stall == 0;
 --- a/tb/louvar_cpr_tb.sv
 +++ b/tb/louvar_cpr_tb.sv
-@@ -5,7 +5,8 @@ module louvar_cpr_tb;
+@@ -5,7 +5,8 @@
    // figures from the specification
    localparam int REACH_SPEC = 63 / (8 * LANES) + 1 + 2;
    localparam int LATENCY_SPEC = 29 + REACH_SPEC;
@@ -128,7 +128,7 @@
  
    // registers
    localparam logic [7:0] ADDRESS_INFO = 8'h00;
-@@ -25,6 +26,8 @@ module louvar_cpr_tb;
+@@ -25,6 +26,8 @@
    localparam logic [31:0] USED_RING = 32'hFFFF_FFFF;
    localparam logic [31:0] USED_SCALE = 32'h0000_FFFF;
    localparam logic [31:0] USED_WEIGHT = 32'h00FF_FFFF;
@@ -137,7 +137,7 @@
  
    // case files
    localparam int STIMULUS_BITS = 12 + WORD_BITS;
-@@ -33,7 +36,7 @@ module louvar_cpr_tb;
+@@ -33,7 +36,7 @@
    localparam int MAX_WRITES = 256;
    localparam int MAX_SLIPS = 256;
    localparam int MAX_EDGES = 16384;
@@ -146,7 +146,7 @@
    localparam int NONE = -1;
  
    // clock and ports
-@@ -188,6 +191,7 @@ module louvar_cpr_tb;
+@@ -188,6 +191,7 @@
    int cycle = 0;
    logic tail_rst_n = 1;
    logic tail_aresetn = 1;
@@ -154,7 +154,7 @@
    int errors = 0;
    int cycles_printed = 0;
    int valid_mismatches = 0;
-@@ -287,6 +291,8 @@ module louvar_cpr_tb;
+@@ -287,6 +291,8 @@
    function automatic logic stimulus_aresetn(int k);
      if (k >= 1 && k <= stimulus_cycles)
        return stimulus[k - 1][STIMULUS_BITS - 1];
@@ -163,7 +163,7 @@
      return tail_aresetn;
    endfunction
  
-@@ -489,6 +495,14 @@ module louvar_cpr_tb;
+@@ -489,6 +495,14 @@
      return NONE;
    endfunction
  
@@ -178,7 +178,7 @@
    function automatic logic [7:0] counter_address(int index);
      return ADDRESS_SLIP_PLUS + 8'(4 * index);
    endfunction
-@@ -622,7 +636,8 @@ module louvar_cpr_tb;
+@@ -622,7 +636,8 @@
      reads = 0;
      for (int i = 0; i < planned; i++) begin
        void'(u_axi.post(planned_write[order[i]], planned_address[order[i]], planned_data[order[i]], 4'hF,
@@ -188,7 +188,7 @@
        reads += !planned_write[order[i]];
        if (verbose)
          $display("%s: %s 0x%02h offered after edge %0d, handshake at edge %0d: %s", test_name,
-@@ -775,10 +790,12 @@ module louvar_cpr_tb;
+@@ -775,10 +790,12 @@
      // unknowns on control outputs once both resets have been applied
      if (x_check && x_armed) begin
        x_checked++;
@@ -204,7 +204,18 @@
        end
      end
  
-@@ -895,7 +912,7 @@ module louvar_cpr_tb;
+@@ -866,7 +883,9 @@
+     end
+ 
+     // AXI master and the register model
+-    u_axi.step(cycle, axi_phase, aresetn_level, stimulus_aresetn(cycle + 1));
++    // The master takes axi_phase once the core reset has cleared it: from a
++    // random start it may read high while the divider is held.
++    u_axi.step(cycle, phase_trusted ? axi_phase : 1'b0, aresetn_level, stimulus_aresetn(cycle + 1));
+     model_step(cycle, phase_trusted ? axi_phase : 1'b0, rst_level, aresetn_level);
+     if (axi_phase === 1'b1 && phase_trusted) begin
+       slave_reset_held = aresetn_level !== 1'b1;
+@@ -895,7 +914,7 @@
        sym_in_pilot_ref = word[WORD_BITS + 1 -: 2];
        sym_in_data = word[WORD_BITS-1:0];
      end else begin
@@ -213,7 +224,7 @@
        rst_n = tail_rst_n;
        sym_in_valid = 0;
        sym_in_pilot_valid = 0;
-@@ -937,11 +954,11 @@ module louvar_cpr_tb;
+@@ -937,11 +956,11 @@
    endtask
  
    function automatic int offer_read(logic [7:0] address, string label);
@@ -227,7 +238,7 @@
    endfunction
  
    // slip counters and INFO at the end of the stream
-@@ -955,8 +972,11 @@ module louvar_cpr_tb;
+@@ -955,8 +974,11 @@
      for (int i = 0; i < 3; i++)
        if (own_clears == 0 && u_axi.done(reads[i]) && u_axi.read_data[reads[i]] !== {16'd0, counter_lines[i][15:0]})
          fail($sformatf("final counter %0d reads %0d, counters.hex gives %0d", i, u_axi.read_data[reads[i]], counter_lines[i]));
@@ -240,7 +251,7 @@
      $display("%s: final counters read, %0d errors", test_name, errors + u_axi.errors);
    endtask
  
-@@ -965,6 +985,11 @@ module louvar_cpr_tb;
+@@ -965,6 +987,11 @@
      logic [7:0] unmapped [12] = '{8'h24, 8'h28, 8'h3C, 8'h40, 8'h7C, 8'h80, 8'h84, 8'h94, 8'hFC, 8'h01, 8'h05, 8'h16};
      logic [7:0] mapped [9] = '{ADDRESS_INFO, ADDRESS_FORMAT, ADDRESS_RING, ADDRESS_SCALE, ADDRESS_WEIGHT,
                                 ADDRESS_SLIP_PLUS, ADDRESS_SLIP_MINUS, ADDRESS_SLIP_HALF, ADDRESS_SLIP_CLEAR};
@@ -252,7 +263,7 @@
      int write;
      int read;
      int second_write;
-@@ -980,6 +1005,19 @@ module louvar_cpr_tb;
+@@ -980,6 +1007,19 @@
        void'(offer_read(mapped[i], $sformatf("0x%02h after unmapped writes", mapped[i])));
      wait_idle(400, "unmapped addresses");
  
@@ -272,7 +283,7 @@
      // read-only registers and unused bits
      foreach (mapped[i])
        if (mapped[i] != ADDRESS_SLIP_CLEAR)
-@@ -1018,6 +1056,17 @@ module louvar_cpr_tb;
+@@ -1018,6 +1058,17 @@
                         u_axi.handshake_at[write], u_axi.handshake_at[read]));
      end
  
@@ -290,7 +301,7 @@
      // No request is taken while a response waits for its ready.
      u_axi.overlap = 1;
      u_axi.stall(6, 6);
-@@ -1034,6 +1083,25 @@ module louvar_cpr_tb;
+@@ -1034,6 +1085,25 @@
        fail($sformatf("read taken at edge %0d while the data of the last one waited until edge %0d",
                       u_axi.handshake_at[second_read], u_axi.response_at[read]));
  
@@ -316,7 +327,7 @@
      // SLIP_CLEAR needs its strobe and a one
      void'(offer_write(ADDRESS_SLIP_CLEAR, 32'h1, 4'hE, "SLIP_CLEAR without strobe"));
      for (int i = 0; i < 3; i++)
-@@ -1058,17 +1126,22 @@ module louvar_cpr_tb;
+@@ -1058,17 +1128,22 @@
      int check;
      string name;
      u_axi.resets_expected = axi_reset;
@@ -343,7 +354,7 @@
            read = offer_read(ADDRESS_WEIGHT, name);
          first = write != NONE ? write : read;
  
-@@ -1112,6 +1185,71 @@ module louvar_cpr_tb;
+@@ -1112,6 +1187,71 @@
      $display("%s: %s resets within transfers done, %0d errors", test_name, axi_reset ? "AXI" : "core", errors + u_axi.errors);
    endtask
  
@@ -415,7 +426,7 @@
    task automatic finish_run();
      int total;
      if (finished)
-@@ -1129,6 +1267,8 @@ module louvar_cpr_tb;
+@@ -1129,6 +1269,8 @@
      $display("%s: %0d cycles, %0d with sym_out_valid wrong, %0d with sym_out_data wrong",
               test_name, cycle, valid_mismatches, word_mismatches);
      $display("%s: %0d AXI transfers, %0d axi_phase checks, %0d errors", test_name, u_axi.count, phase_checked, total);
@@ -424,7 +435,7 @@
      $display("%s: register file read enables: %0d checks on %0d register files, %0d reads, %0d wrong",
               test_name, fakeregfile_64x64_reads::checks, fakeregfile_64x64_reads::instances,
               fakeregfile_64x64_reads::reads, fakeregfile_64x64_reads::wrong);
-@@ -1156,7 +1296,7 @@ module louvar_cpr_tb;
+@@ -1156,7 +1298,7 @@
    // stream, drain and the checks of each run
    task automatic run_stream();
      stream_end = (expect_cycles > stimulus_cycles + LATENCY_SPEC ? expect_cycles : stimulus_cycles + LATENCY_SPEC) + 1;
@@ -433,7 +444,7 @@
      check_counter_file();
      plan_operations();
  
-@@ -1186,6 +1326,8 @@ module louvar_cpr_tb;
+@@ -1186,6 +1328,8 @@
        reset_in_transfers(0);
      if (test_name == "reset_axi" || test_name == "reset_both")
        reset_in_transfers(1);
@@ -444,7 +455,7 @@
  
 --- a/tb/unit/cpr_axi_unit_tb.sv
 +++ b/tb/unit/cpr_axi_unit_tb.sv
-@@ -53,7 +53,7 @@ module cpr_axi_unit_tb;
+@@ -53,7 +53,7 @@
  
    function automatic logic [31:0] expected_read(input logic [7:0] address);
      case (address)
@@ -453,7 +464,7 @@
        8'h04:   return shadow[1] & 32'h1;
        8'h08:   return shadow[2];
        8'h0C:   return shadow[3] & 32'hFFFF;
-@@ -65,6 +65,14 @@ module cpr_axi_unit_tb;
+@@ -65,6 +65,14 @@
      endcase
    endfunction
  
@@ -468,7 +479,7 @@
    task automatic reset_shadow();
      shadow = '{default: 32'd0};
      shadow[2] = 32'h3800_1800;
-@@ -97,6 +105,12 @@ module cpr_axi_unit_tb;
+@@ -97,6 +105,12 @@
    int          reads;
    int          clears;
    logic [31:0] read_expected;
@@ -481,7 +492,7 @@
  
    task automatic check(input bit condition, input string message);
      if (!condition) begin
-@@ -133,12 +147,14 @@ module cpr_axi_unit_tb;
+@@ -133,12 +147,14 @@
      bit write_now;
      bit read_now;
      check(s_axi_awready == s_axi_wready, "AWREADY and WREADY differ");
@@ -497,7 +508,7 @@
        reset_shadow();
        return;
      end
-@@ -153,6 +169,9 @@ module cpr_axi_unit_tb;
+@@ -153,6 +169,9 @@
      if (write_now) begin
        int index;
        writes++;
@@ -507,7 +518,7 @@
        check(s_axi_bvalid, "BVALID did not rise at the handshake edge");
        index = index_of(awaddr_before);
        if (index >= 1 && index <= 4) begin
-@@ -185,6 +204,9 @@ module cpr_axi_unit_tb;
+@@ -185,6 +204,9 @@
      end
      if (read_now) begin
        reads++;
@@ -517,7 +528,7 @@
        check(s_axi_rvalid, "RVALID did not rise at the handshake edge");
        check(s_axi_rdata == read_expected,
              $sformatf("read of %h gave %h, expected %h", araddr_before, s_axi_rdata, read_expected));
-@@ -194,6 +216,12 @@ module cpr_axi_unit_tb;
+@@ -194,6 +216,12 @@
      end else begin
        check(!s_axi_rvalid, "RVALID without a read");
      end
@@ -530,7 +541,7 @@
    endtask
  
    // configuration outputs follow the registers
-@@ -214,14 +242,21 @@ module cpr_axi_unit_tb;
+@@ -214,14 +242,21 @@
      bit aw_done;
      bit w_done;
      bit ar_done;
@@ -553,7 +564,7 @@
      end
      if (!s_axi_wvalid || w_done) begin
        s_axi_wvalid = ($urandom_range(2) == 0);
-@@ -234,7 +269,13 @@ module cpr_axi_unit_tb;
+@@ -234,7 +269,13 @@
      end
      if (!s_axi_arvalid || ar_done) begin
        s_axi_arvalid = ($urandom_range(2) == 0);
@@ -568,7 +579,7 @@
      end
      s_axi_bready = ($urandom_range(2) != 0);
      s_axi_rready = ($urandom_range(2) != 0);
-@@ -257,6 +298,10 @@ module cpr_axi_unit_tb;
+@@ -257,6 +298,10 @@
      reads = 0;
      clears = 0;
      read_expected = '0;
@@ -579,7 +590,7 @@
      reset_shadow();
      s_axi_aresetn = 1'b0;
      s_axi_awvalid = 1'b0;
-@@ -292,7 +337,8 @@ module cpr_axi_unit_tb;
+@@ -292,7 +337,8 @@
  
      $display("cpr_axi_unit_tb: %0d writes, %0d reads, %0d clears, %0d errors",
               writes, reads, clears, errors);
