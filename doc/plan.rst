@@ -381,9 +381,9 @@ section Registers). Bit 1 of each response becomes a scan flop on
 handshake edge, and the read data bit 24 takes the revision term. The
 change is made as follows:
 
-* ``flow/eco1/edit.tcl`` adds the 20 cells of the change by hand: the two
-  flops, eight gates for each flop's address decode, load and reset, and
-  two for the revision bit. The tie cells of the two response bits go. The
+* ``flow/eco1/edit.tcl`` adds the 22 cells of the change by hand: the two
+  flops, nine gates for each flop's address decode, load, reset and
+  output, and two for the revision bit. The tie cells of the two response bits go. The
   new flops take the clock leaf and scan enable of the valid flop whose
   response they carry.
 * ``flow/eco1/free_sites.tcl`` places each new cell on the run of fillers

@@ -68,10 +68,10 @@ except = ["_22950__20806", "_22952__20808"]
 reason = "the tie cells that drove s_axi_bresp[1] and s_axi_rresp[1] low; the new response flops drive those port buffers"
 
 # ECO 1 targets
-# No start cell moves or changes size. The edit adds 20 cells: the two
-# response flops, eight gates for each one's decode, load and reset, and
-# two for the revision bit. The route adds the hold buffers that the ends
-# of the new logic need, 14 in the first run that met hold.
+# No start cell moves or changes size. The edit adds 22 cells: the two
+# response flops, nine gates for each one's decode, load, reset and
+# output, and two for the revision bit. The route adds the hold buffers
+# that the ends of the new logic need, 14 in the run that met hold.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -86,4 +86,4 @@ max = 2
 
 [[goal]]
 figure = "cells_added"
-max = 34
+max = 36

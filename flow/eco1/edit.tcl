@@ -79,30 +79,33 @@ lassign $read_address a0 a1 a2 a3 a4 a5 a6 a7
 lassign $write_address w0 w1 w2 w3 w4 w5 w6 w7
 
 # read response
-# The flop keeps the complement of read_error, so its QN drives the port.
-# D = ~aresetn | read_now & mapped | ~read_now & ~read_error.
+# The flop keeps read_error itself, as the RTL's register does, so that
+# sign-off compares it by name. Its QN is inverted to the port.
+# D = aresetn & (read_now & unmapped | ~read_now & read_error).
 add_cell eco1_read_high OR4x1_ASAP7_75t_L $rvalid [dict create A $a7 B $a6 C $a1 D $a0 Y read_high]
 add_cell eco1_read_low OR3x1_ASAP7_75t_L $rvalid [dict create A $a4 B $a3 C $a2 Y read_low]
-add_cell eco1_read_mapped AOI21x1_ASAP7_75t_L $rvalid [dict create A1 $a5 A2 read_low B read_high Y read_mapped]
+add_cell eco1_read_unmapped AO21x1_ASAP7_75t_L $rvalid [dict create A1 $a5 A2 read_low B read_high Y read_unmapped]
 add_cell eco1_read_ready INVx1_ASAP7_75t_L $rvalid [dict create A $arready_n Y read_ready]
 add_cell eco1_read_now AND2x2_ASAP7_75t_L $rvalid [dict create A read_ready B $arvalid Y read_now]
-add_cell eco1_read_hold NOR2x1_ASAP7_75t_L $rvalid [dict create A read_now B read_error Y read_hold]
-add_cell eco1_read_next AOI21x1_ASAP7_75t_L $rvalid [dict create A1 read_now A2 read_mapped B read_hold Y read_next]
-add_cell eco1_read_d NAND2x1_ASAP7_75t_L $rvalid [dict create A $aresetn B read_next Y read_d]
-set read_error [add_cell {u_axi.read_error$_SDFFE_PP0P_} SDFHx1_ASAP7_75t_L $rvalid \
-    [dict create D read_d QN read_error CLK [pin_net $rvalid CLK] SE [pin_net $rvalid SE]]]
+add_cell eco1_read_hold NOR2x1_ASAP7_75t_L $rvalid [dict create A read_now B read_error_n Y read_hold]
+add_cell eco1_read_next AO21x1_ASAP7_75t_L $rvalid [dict create A1 read_now A2 read_unmapped B read_hold Y read_next]
+add_cell eco1_read_d AND2x2_ASAP7_75t_L $rvalid [dict create A $aresetn B read_next Y read_d]
+add_cell eco1_read_response INVx1_ASAP7_75t_L $rvalid [dict create A read_error_n Y read_error]
+add_cell {u_axi.read_error$_SDFFE_PP0P_} SDFHx1_ASAP7_75t_L $rvalid \
+    [dict create D read_d QN read_error_n CLK [pin_net $rvalid CLK] SE [pin_net $rvalid SE]]
 
 # write response, likewise with write_now = awready & awvalid & wvalid
 add_cell eco1_write_high OR4x1_ASAP7_75t_L $bvalid [dict create A $w7 B $w6 C $w1 D $w0 Y write_high]
 add_cell eco1_write_low OR3x1_ASAP7_75t_L $bvalid [dict create A $w4 B $w3 C $w2 Y write_low]
-add_cell eco1_write_mapped AOI21x1_ASAP7_75t_L $bvalid [dict create A1 $w5 A2 write_low B write_high Y write_mapped]
+add_cell eco1_write_unmapped AO21x1_ASAP7_75t_L $bvalid [dict create A1 $w5 A2 write_low B write_high Y write_unmapped]
 add_cell eco1_write_ready INVx1_ASAP7_75t_L $bvalid [dict create A $awready_n Y write_ready]
 add_cell eco1_write_now AND3x1_ASAP7_75t_L $bvalid [dict create A write_ready B $awvalid C $wvalid Y write_now]
-add_cell eco1_write_hold NOR2x1_ASAP7_75t_L $bvalid [dict create A write_now B write_error Y write_hold]
-add_cell eco1_write_next AOI21x1_ASAP7_75t_L $bvalid [dict create A1 write_now A2 write_mapped B write_hold Y write_next]
-add_cell eco1_write_d NAND2x1_ASAP7_75t_L $bvalid [dict create A $aresetn B write_next Y write_d]
-set write_error [add_cell {u_axi.write_error$_SDFFE_PP0P_} SDFHx1_ASAP7_75t_L $bvalid \
-    [dict create D write_d QN write_error CLK [pin_net $bvalid CLK] SE [pin_net $bvalid SE]]]
+add_cell eco1_write_hold NOR2x1_ASAP7_75t_L $bvalid [dict create A write_now B write_error_n Y write_hold]
+add_cell eco1_write_next AO21x1_ASAP7_75t_L $bvalid [dict create A1 write_now A2 write_unmapped B write_hold Y write_next]
+add_cell eco1_write_d AND2x2_ASAP7_75t_L $bvalid [dict create A $aresetn B write_next Y write_d]
+add_cell eco1_write_response INVx1_ASAP7_75t_L $bvalid [dict create A write_error_n Y write_error]
+add_cell {u_axi.write_error$_SDFFE_PP0P_} SDFHx1_ASAP7_75t_L $bvalid \
+    [dict create D write_d QN write_error_n CLK [pin_net $bvalid CLK] SE [pin_net $bvalid SE]]
 
 # revision
 # INFO[24] is read as 1: the read data bit takes read_now & (araddr == 0)
@@ -115,7 +118,7 @@ add_cell eco1_info_next AO21x1_ASAP7_75t_L $rdata24 [dict create A1 read_now A2 
 [$rdata24 findITerm D] connect [new_net info_next]
 
 # responses at the ports
-# Each port keeps its buffer, which now takes the flop in place of a tie.
+# Each port keeps its buffer, which now takes the response in place of a tie.
 foreach {port net} [list s_axi_rresp\[1\] [new_net read_error] s_axi_bresp\[1\] [new_net write_error]] {
     set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
     set tie_net [pin_net $buffer A]
