@@ -29,6 +29,31 @@ of release 1.0, which ended OPEN on the tile's aspect goal alone (a
 formula in the specification's limits, since corrected). The figures
 below come from the 1.1 run. Section Open items lists what stands.
 
+Revisions
+---------
+
+The block reports its revision in ``INFO[31:24]`` (address 0x00), so your
+software can tell the releases apart before it relies on a response.
+
+.. table:: Revisions
+
+   ========  =======  ============  ==============================================
+   revision  release  ``INFO``      an access to an address without a register
+   ========  =======  ============  ==============================================
+   0         1.0, 1.1 0x00042105    OKAY, reads zero, the write is ignored
+   1         1.2      0x01042105    SLVERR, reads zero, the write is ignored
+   ========  =======  ============  ==============================================
+
+Revision 1 is release 1.1 with ECO 1 on the top. The tile is release 1.1's,
+and so are its views. Take every view of the top from the hand-off of
+release 1.2: its GDS, netlists, LEF, Liberty, SPEF and SDC come from the
+ECO's database, and the top's Liberty of release 1.1 marks all four
+response bits constant. The registers are 32-bit words at aligned
+addresses, so read the revision with a word read of 0x00: a byte read at
+0x03 answers SLVERR. The slave decodes 8 address bits. Give it a window of
+256 bytes, or have the interconnect answer DECERR above it, because a larger
+window aliases.
+
 Outline and pins
 ----------------
 
@@ -80,7 +105,7 @@ the reference.
            ``s_axi_bvalid``, ``s_axi_arready``,
            ``s_axi_rvalid``
    west    ``s_axi_rdata``                                     out        32      ``axi_clk``
-   west    ``s_axi_bresp``, ``s_axi_rresp`` (always OKAY)      out        2 each  ``axi_clk``
+   west    ``s_axi_bresp``, ``s_axi_rresp`` (OKAY or SLVERR)   out        2 each  ``axi_clk``
    west    ``axi_phase``                                       out        1       ``clk``
    west    ``test_mode``                                       in         1       static
    west    ``scan_en``                                         in         1       ``clk``, static in
@@ -88,6 +113,10 @@ the reference.
    west    ``scan_in``                                         in         12      ``clk`` in shift
    east    ``scan_out``                                        out        12      ``clk`` in shift
    ======  ==================================================  =========  ======  ==================
+
+Bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is tied low. Bit 1 is a flop on
+``axi_clk`` from revision 1 on (section Revisions), and the top's Liberty
+gives it a clock arc.
 
 The meaning of each port and register is given in the interface
 specification (Louvar-CPR interface, sections Ports and Registers).
@@ -221,7 +250,8 @@ complement of its input, so a chain of odd length inverts.
    ==================  ====================================================
    0 to 7, each tile   543 (chains 0, 2 and 5) or 544 (the others)
    0 to 7, whole row   4,344 (chains 0, 2 and 5) or 4,352 (the others)
-   8 to 11             799 each
+   8, 10 and 11        799 each
+   9                   801 (799 before ECO 1)
    ==================  ====================================================
 
 .. table:: Test controls
@@ -317,8 +347,8 @@ Latency and parameters
    ``LANES``                           5                                         release 1.1 run, bench ``workload``
    symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 1.1 run, bench ``workload``
    latency, input pins to output pins  33 cycles of ``clk``, fixed               release 1.1 run, bench ``workload``
-   ``INFO`` register                   0x00042105 (``LANES`` 5, latency 33,
-                                       pilot reach 4)
+   ``INFO`` register                   0x01042105 (revision 1, ``LANES`` 5,
+                                       latency 33, pilot reach 4)
    ==================================  ========================================  =============================================
 
 The latency has no stalls and no back pressure. A cycle without a valid
