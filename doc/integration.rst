@@ -37,12 +37,12 @@ software can tell the releases apart before it relies on a response.
 
 .. table:: Revisions
 
-   ========  =======  ============  ==============================================
-   revision  release  ``INFO``      an access to an address without a register
-   ========  =======  ============  ==============================================
-   0         1.0, 1.1 0x00042105    OKAY, reads zero, the write is ignored
-   1         1.2      0x01042105    SLVERR, reads zero, the write is ignored
-   ========  =======  ============  ==============================================
+   ========  ========  ============  ==============================================
+   revision  release   ``INFO``      an access to an address without a register
+   ========  ========  ============  ==============================================
+   0         1.0, 1.1  0x00042105    OKAY, reads zero, the write is ignored
+   1         1.2       0x01042105    SLVERR, reads zero, the write is ignored
+   ========  ========  ============  ==============================================
 
 Revision 1 is release 1.1 with ECO 1 on the top. The tile is release 1.1's,
 and so are its views. Take every view of the top from the hand-off of
