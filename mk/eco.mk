@@ -16,7 +16,7 @@ ECO_REVISION := 0x01
 ECO_GDS := $(ECO_OUT)/eco_gds/louvar_cpr.gds
 
 .PHONY: eco eco-src eco-level eco-build eco-design-checks eco-equiv eco-check eco-signoff eco-own-checks \
-  eco-own-checks-selftest eco-scan-shift eco-four-state
+  eco-own-checks-selftest eco-scan-shift eco-four-state eco-picture
 
 # patched copy
 $(ECO_SRC)/inputs.sha: FORCE $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' 2> /dev/null | sort)
@@ -63,6 +63,10 @@ eco-design-checks: eco-src
 
 eco-equiv: eco-src
 	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr ECO_GOAL="equiv EQUIV_NETLIST=$(ECO_FINAL).v"
+
+# picture of the ECO's merged GDS
+eco-picture: eco-src
+	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr ECO_GOAL="gds-picture GDS_FILE=$(ECO_GDS)"
 
 # floorplan and scan targets on the ECO's final layout
 eco-check:

@@ -4,8 +4,8 @@
 # response it carries, right behind the anchor. That is chain 9, the only
 # one with flops near the slave: chain 8's nearest flop is 37 um away on
 # the input registers' early clock, and a first trial that balanced the
-# chains by putting one flop there read -50.8 ps of hold on that scan path
-# at the edit stage. Chain 9 grows by two flops.
+# chains by putting one flop there showed that scan path among the hold
+# misses of the edit stage. Chain 9 grows by two flops.
 set chain_file $::env(ECO_CHAINS)
 set chains [dict create]
 set handle [open $chain_file]
