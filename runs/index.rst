@@ -5,8 +5,10 @@ Every run that decided something has a record beside this table,
 :doc:`checks-first` gives the first figures of the project's own checks,
 :doc:`first-full-pass` takes both levels to GDS and sign-off, and
 :doc:`closure` takes them to the clean ``make signoff`` of release 1.0,
-and :doc:`release-1.1` repeats that run with the corrected limits and the
-register files' read check, to SIGNOFF PASS at both levels.
+:doc:`release-1.1` repeats that run with the corrected limits and the
+register files' read check, to SIGNOFF PASS at both levels, and
+:doc:`eco-1` makes the first change to that design as an ECO on the top's
+database (release 1.2).
 ``signoff.csv`` holds the figures that the last whole sign-off run of
 each level recorded. Slacks are at SS with 5% OCV and 20 ps setup uncertainty (hold at SS and FF from
 the clock tree on). Placement and clock-tree figures use estimated wires;
@@ -158,3 +160,13 @@ that involve the SRAMs rest on their typical-only model and are estimates.
      - 0 (2 gcell edges over the adjusted capacity, within their tracks)
      - 0
      - 2,974 (its own cells)
+   * - :doc:`eco-1`
+     - louvar_cpr (ECO 1)
+     - 34c4655
+     - detailed route
+     - +5.4
+     - 0
+     - +10.1
+     - 0 (incremental route of 68 nets)
+     - 0
+     - 2,977 (its own cells)
