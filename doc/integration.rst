@@ -21,13 +21,14 @@ flat netlist. The SDCs source the sign-off command's helper
 file or a procedure of that name that returns the clock and the reference
 register.
 
-The block is signed off at both levels: the release 1.1 run (Louvar-CPR
-release 1.1 record, section Release run, commit afa77ec) ended SIGNOFF PASS
-at ``cpr_tile`` and at ``louvar_cpr``, and so did the ``--release`` runs
-of both levels on the same build. Its layouts are byte-identical to those
-of release 1.0, which ended OPEN on the tile's aspect goal alone (a
-formula in the specification's limits, since corrected). The figures
-below come from the 1.1 run. Section Open items lists what stands.
+The block is signed off: the release 1.2 run (Louvar-CPR ECO 1 record,
+section Release run, commit 34c4655) ended SIGNOFF PASS at ``cpr_tile``,
+at the released ``louvar_cpr`` and for ECO 1, whose top is the one you
+take, and every own check passed on both tops. The tile's and the released
+top's layouts are byte-identical to release 1.1's, and ECO 1 moved no
+figure below: the top's own checks read the same on the ECO but for its
+hold-buffer share (3.95%, 3.92% before). The figures come from that run,
+those of the top from the ECO. Section Open items lists what stands.
 
 Revisions
 ---------
@@ -147,8 +148,8 @@ block from its netlist and SPEF rather than from these figures alone.
    ===========  ==========================  ==================  ==========================================
    clock        insertion delay (target)    skew (target)       run
    ===========  ==========================  ==================  ==========================================
-   ``clk``      509.0 ps (650 ps)           112.9 ps (120 ps)   release 1.1 run (commit afa77ec)
-   ``axi_clk``  533.6 ps (765 ps)           16.2 ps (120 ps)    release 1.1 run (commit afa77ec)
+   ``clk``      509.0 ps (650 ps)           112.9 ps (120 ps)   release 1.2 run (commit 34c4655)
+   ``axi_clk``  533.6 ps (765 ps)           16.2 ps (120 ps)    release 1.2 run (commit 34c4655)
    ===========  ==========================  ==================  ==========================================
 
 In test mode (``test_mode`` high) the AXI registers take ``clk`` in place
@@ -227,9 +228,9 @@ as a core output like the symbol outputs.
    ==================================  ===================  ===================  ===========================================
    level                               SS setup, hold       FF setup, hold       run
    ==================================  ===================  ===================  ===========================================
-   ``cpr_tile``                        +0.1 ps, +27.4 ps    +44.9 ps, +14.6 ps   release 1.1 run (commit afa77ec)
-   ``louvar_cpr``                      +11.7 ps, +16.1 ps   +191.8 ps, +3.6 ps   release 1.1 run (commit afa77ec)
-   tiles to tiles, flat, 3,252 paths   +143.0 ps, +86.1 ps  +350.1 ps, +27.8 ps  release 1.1 run, own checks
+   ``cpr_tile``                        +0.1 ps, +27.4 ps    +44.9 ps, +14.6 ps   release 1.2 run (commit 34c4655)
+   ``louvar_cpr``                      +11.7 ps, +16.1 ps   +191.8 ps, +3.6 ps   release 1.2 run (commit 34c4655)
+   tiles to tiles, flat, 3,252 paths   +143.0 ps, +86.1 ps  +350.1 ps, +27.8 ps  release 1.2 run, own checks
    ==================================  ===================  ===================  ===========================================
 
 Scan and test
@@ -243,7 +244,7 @@ top's own flops. One of chains 9 and 10, as placement falls, starts at the
 divider register behind a lockup latch. Every scan flop passes the
 complement of its input, so a chain of odd length inverts.
 
-.. table:: Scan chains, from the own checks of the release 1.1 run
+.. table:: Scan chains, from the own checks of the release 1.2 run
 
    ==================  ====================================================
    chains              flops
@@ -303,12 +304,12 @@ concentrated at one node.
    ========================  ======  ==========================  ==========================================
    level                     share   measured                    run
    ========================  ======  ==========================  ==========================================
-   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 1.1 run (commit afa77ec)
+   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 1.2 run (commit 34c4655)
                                      crossings over the tile
-   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.72%     release 1.1 run (commit afa77ec)
+   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.72%     release 1.2 run (commit 34c4655)
                                      (own check, each macro at
                                      its supply pins)
-   block                     3.0%    0.66% under the worst tile  release 1.1 run, own IR check
+   block                     3.0%    0.66% under the worst tile  release 1.2 run, own IR check
                                      (0.12% in the top, 0.55%
                                      in the tile)
    ========================  ======  ==========================  ==========================================
@@ -329,11 +330,11 @@ this.
    =================================  ==========================  ==========================================
    item                               value                       run
    =================================  ==========================  ==========================================
-   ``louvar_cpr``, whole block        386.0 mW                    release 1.1 run (commit afa77ec)
-   the eight tiles                    253.0 mW                    release 1.1 run (commit afa77ec)
-   the ten register files             107.4 mW (an estimate)      release 1.1 run (commit afa77ec)
-   the top's own cells                25.6 mW                     release 1.1 run (commit afa77ec)
-   ``cpr_tile``, sign-off workload    31.6 mW (leakage 0.11 mW)   release 1.1 run (commit afa77ec)
+   ``louvar_cpr``, whole block        386.0 mW                    release 1.2 run (commit 34c4655)
+   the eight tiles                    253.0 mW                    release 1.2 run (commit 34c4655)
+   the ten register files             107.4 mW (an estimate)      release 1.2 run (commit 34c4655)
+   the top's own cells                25.6 mW                     release 1.2 run (commit 34c4655)
+   ``cpr_tile``, sign-off workload    31.6 mW (leakage 0.11 mW)   release 1.2 run (commit 34c4655)
    =================================  ==========================  ==========================================
 
 Latency and parameters
@@ -344,9 +345,9 @@ Latency and parameters
    ==================================  ========================================  =============================================
    item                                value                                     run
    ==================================  ========================================  =============================================
-   ``LANES``                           5                                         release 1.1 run, bench ``workload``
-   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 1.1 run, bench ``workload``
-   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 1.1 run, bench ``workload``
+   ``LANES``                           5                                         release 1.2 run, bench ``workload``
+   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 1.2 run, bench ``workload``
+   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 1.2 run, bench ``workload``
    ``INFO`` register                   0x01042105 (revision 1, ``LANES`` 5,
                                        latency 33, pilot reach 4)
    ==================================  ========================================  =============================================
