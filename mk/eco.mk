@@ -65,8 +65,13 @@ eco-equiv: eco-src
 	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr ECO_GOAL="equiv EQUIV_NETLIST=$(ECO_FINAL).v"
 
 # picture of the ECO's merged GDS
+# It has a rule of its own: passing GDS_FILE to the level's gds-picture
+# would also hang the level's own GDS rule, and with it every layout stage,
+# on the ECO's GDS.
+ECO_PICTURE := $(ECO_OUT)/eco_gds/picture.png
+
 eco-picture: eco-src
-	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr ECO_GOAL="gds-picture GDS_FILE=$(ECO_GDS)"
+	+@$(MAKE) --no-print-directory eco-level LEVEL=louvar_cpr ECO_GOAL=$(ECO_PICTURE)
 
 # floorplan and scan targets on the ECO's final layout
 eco-check:
@@ -137,5 +142,9 @@ $(ECO_GDS): $(ECO_OUT)/eco_gds/inputs.sha
 	  klayout -zz -r flow/common/merge_gds.py > $(ECO_OUT)/eco_gds/merge.log 2>&1 || { tail -20 $(ECO_OUT)/eco_gds/merge.log; exit 1; }
 	@tail -3 $(ECO_OUT)/eco_gds/merge.log
 endif
+
+$(ECO_PICTURE): $(ECO_GDS) flow/common/picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_GDS=$(ECO_GDS) PICTURE_FILE=$@ PICTURE_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  klayout -zz -r flow/common/picture.py
 
 eco-build: $(SYNTH_NETLIST) $(ECO_GDS)
