@@ -324,3 +324,88 @@ Own checks on the ECO
        bits among them)
 
 ``make own-checks`` on the released top gave release 1.1's figures.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` then ran on the same build,
+with the record committed (81ee0cd) and the checkout brought to that
+commit, each with its own ``--out`` (``build/NAME/signoff_release``) and
+four jobs. A release run applies the release bars, compares every figure
+with ``runs/signoff.csv`` and fails on any open item. The three runs were
+started side by side. The ECO's was ended by the kernel for lack of memory
+after 12 minutes, with the tile's and the top's still running (the three
+together passed 47 GB); it was started again once the tile's had ended,
+and the top's and the ECO's then ran side by side as in ``make signoff``.
+
+The tile, in 20 minutes::
+
+   PASS  slack        30 of 30 items passed, 344 s
+   PASS  ir           2 of 2 items passed, 1089 s
+   PASS  drc          3 of 3 items passed, 1128 s
+   PASS  mutants      2 of 2 items passed, 1167 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cpr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The released top, in 64 minutes::
+
+   PASS  mutants      2 of 2 items passed, 2117 s
+   PASS  drc          3 of 3 items passed, 3843 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS louvar_cpr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+ECO 1, in 66 minutes::
+
+   PASS  frozen       5 of 5 items passed, 223 s
+   PASS  slack        36 of 36 items passed, 578 s
+   PASS  ir           2 of 2 items passed, 1513 s
+   PASS  mutants      2 of 2 items passed, 2182 s
+   PASS  drc          3 of 3 items passed, 3943 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS louvar_cpr_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+All three are SIGNOFF PASS in the release runs. While the ECO's ran, a
+picture target of the ECO rebuilt the ECO's GDS in the release checkout
+(the fault fixed in ``mk/eco.mk`` after it): its edit stage and GDS merge
+ran again from the same inputs, and the fill DEF kept its SHA-256. The
+ECO's DRC had cut its windows from the GDS 45 minutes before, and no later
+check of that run reads the GDS.
+
+Hand-off
+--------
+
+``make handoff`` in the release checkout, at commit 54e6f65, gathered 22
+files into ``build/handoff``: the tile's views from its final database and
+the top's from ECO 1's (``build/louvar_cpr_eco1/eco_fill/eco_fill.odb``).
+The manifest's head::
+
+   # Louvar-CPR hand-off views
+   # revision 0x01 (eco1, release 1.2)
+   # commit 54e6f65039c9bae15b7e26066126973525a7f0d7
+   # working tree clean
+
+The top's Liberty at SS and FF gives ``s_axi_rresp[1]`` and
+``s_axi_bresp[1]`` a ``rising_edge`` arc from ``clk``.
+
+What went unchecked
+-------------------
+
+* The register file's model is typical only and has no layout, as in
+  release 1.1, so its paths, power and IR drop are estimates and DRC and
+  LVS take it as a black box.
+* DRC ran on 236 of the top's 1,178 windows, the same draw as release
+  1.1, which holds the ECO's cells near the slave only if a window covers
+  them. The router's own rule check covers the whole die (0 violations).
+* Sign-off's mutant draw put no mutant in the new response logic. The
+  eleven hand-made faults above were a probe and are not repeated.
+* The AXI unit bench was run by hand only, in the simulator and in
+  Verilator; no make target or check runs it.
+* ``make eco-own-checks-selftest`` was not run. The self-tests of the flat
+  clock tree and flat timing checks, with the new unannotated driver input,
+  ran on the release 1.1 build.
+* No ATPG was run.
