@@ -371,8 +371,10 @@ ECO 1, in 66 minutes::
 
 All three are SIGNOFF PASS in the release runs. While the ECO's ran, a
 picture target of the ECO rebuilt the ECO's GDS in the release checkout
-(the fault fixed in ``mk/eco.mk`` after it): its edit stage and GDS merge
-ran again from the same inputs, and the fill DEF kept its SHA-256. The
+(the fault fixed in ``mk/eco.mk`` after it): its edit stage ran again
+with the same result, the whole flow of the top ran into unused folders of
+the ECO's build, and the GDS was merged again from the same fill DEF, which
+kept its SHA-256. The
 ECO's DRC had cut its windows from the GDS 45 minutes before, and no later
 check of that run reads the GDS.
 
