@@ -19,8 +19,8 @@ TOP_LEVEL := louvar_cpr
 stage_file = $(BUILD_ROOT)/$(1)/$(2)/$(2).$(3)
 
 # The top's database may come from another build folder and stage, such as
-# an ECO's (TOP_CHECK_DIR=louvar_cpr_eco1 TOP_CHECK_STAGE=eco_fill), with
-# its own chain report in TOP_CHAINS. Arguments: stage, extension.
+# an ECO's (TOP_CHECK_DIR=FOLDER TOP_CHECK_STAGE=STAGE), with its own chain
+# report in TOP_CHAINS. Arguments: stage, extension.
 TOP_CHECK_DIR ?= $(TOP_LEVEL)
 TOP_CHECK_STAGE ?=
 TOP_CHAINS ?=
@@ -140,8 +140,7 @@ level-scan-shift-selftest:
 	@$(call run_check,$(CHECKS_DIR)/scan_$(LEVEL)_selftest.txt,tools/scan_shift.sh $(SCAN_ARGS) --selftest)
 
 # four-state simulation of the RTL
-# No control output may be unknown after the resets of the case. An ECO
-# runs the copy of the script in its patched sources, on that RTL.
+# No control output may be unknown after the resets of the case.
 FOUR_STATE_CASE ?= reset_both
 FOUR_STATE_SCRIPT ?= tools/four_state.sh
 

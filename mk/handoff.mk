@@ -112,17 +112,16 @@ handoff-level: $(SPEF_FILES) $(if $(filter $(LEVEL),$(PLACED_LEVELS)),,$(VIEW_LE
 	@mv $(HANDOFF_LIST).new $(HANDOFF_LIST)
 	@echo "handoff: $(LEVEL) views listed in $(HANDOFF_LIST)"
 
-# The top hands off its latest layout, release 1.1's filled top with ECO 1,
-# and the manifest names the revision that INFO[31:24] reads.
-HANDOFF_TOP_GOAL := eco-level LEVEL=louvar_cpr ECO_GOAL="handoff-level FINAL_STAGE=eco_fill GDS_FILE=$(ECO_GDS)"
-HANDOFF_LISTS := $(BUILD_ROOT)/$(TILE_LEVEL)/handoff/views.txt $(ECO_OUT)/handoff/views.txt
+# The manifest names the revision that INFO[31:24] reads, which the
+# revision field's tie cells set (doc/interface.rst, Revisions).
+HANDOFF_LEVELS := $(TILE_LEVEL) $(TOP_LEVEL)
+HANDOFF_REVISION := 0x01 (release 2.0)
 HANDOFF_GATHER = python3 scripts/handoff_gather.py --out $(HANDOFF_DIR) \
-  --revision "$(ECO_REVISION) ($(ECO_NAME), release 1.2)" $(foreach list,$(HANDOFF_LISTS),--list $(list))
+  --revision "$(HANDOFF_REVISION)" $(foreach level,$(HANDOFF_LEVELS),--list $(BUILD_ROOT)/$(level)/handoff/views.txt)
 
 # The tile goes first, as the top's checks read its views.
-handoff: eco-src
-	+@$(MAKE) --no-print-directory handoff-level LEVEL=$(TILE_LEVEL)
-	+@$(MAKE) --no-print-directory $(HANDOFF_TOP_GOAL)
+handoff:
+	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
 	$(HANDOFF_GATHER)
 
 # older name
@@ -130,9 +129,8 @@ handoff-all: handoff
 
 # The self-test gathers as above, then checks copies of the lists with
 # one fault each, which must all be caught.
-handoff-selftest: eco-src
-	+@$(MAKE) --no-print-directory handoff-level LEVEL=$(TILE_LEVEL)
-	+@$(MAKE) --no-print-directory $(HANDOFF_TOP_GOAL)
+handoff-selftest:
+	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
 	@$(call run_check,$(CHECKS_DIR)/handoff_selftest.txt,$(HANDOFF_GATHER) --selftest $(CHECKS_DIR)/handoff_selftest)
 
 # tile timing models against flat timing

@@ -22,12 +22,21 @@ ADDR_SLIP_PLUS = 0x14
 ADDR_SLIP_MINUS = 0x18
 ADDR_SLIP_HALF = 0x1C
 ADDR_SLIP_CLEAR = 0x20
+REGISTER_ADDRESSES = (ADDR_INFO, ADDR_FORMAT, ADDR_RING, ADDR_SCALE, ADDR_WEIGHT,
+                      ADDR_SLIP_PLUS, ADDR_SLIP_MINUS, ADDR_SLIP_HALF, ADDR_SLIP_CLEAR)
+
+# AXI responses
+OKAY = 0b00
+SLVERR = 0b10
 
 # register reset values
 RESET_FORMAT = 0
 RESET_RING = 0x38001800
 RESET_SCALE = 0x00000280
 RESET_WEIGHT = 0x00404040
+
+# design revision in INFO[31:24]
+REVISION = 0x01
 
 # SLIP_PLUS, SLIP_MINUS and SLIP_HALF by error
 COUNTER_OF_ERROR = {1: 0, 3: 1, 2: 2}
@@ -54,7 +63,14 @@ def latency(lanes=5):
 
 
 def info_value(lanes=5):
-    return lanes | latency(lanes) << 8 | reach(lanes) << 16
+    return lanes | latency(lanes) << 8 | reach(lanes) << 16 | REVISION << 24
+
+
+# A read-only or write-only register answers OKAY, an address without a register SLVERR.
+def response(address):
+    if not 0 <= address <= 0xFF:
+        raise ModelError(f"address 0x{address:x} is not 8-bit")
+    return OKAY if address in REGISTER_ADDRESSES else SLVERR
 
 
 # configuration
@@ -347,6 +363,7 @@ class CprModel:
         self.axi_edges = []
         self.axi_resets = []
         self.clear_edge = None
+        self.write_responses = {}
 
         # datapath
         self.words = {}
@@ -418,6 +435,7 @@ class CprModel:
         self.previous_axi_ready = bool(aresetn)
 
     def _write(self, n, write):
+        self.write_responses[n] = response(write.address)
         mask = 0
         for byte in range(4):
             if write.strobe >> byte & 1:
@@ -624,6 +642,12 @@ class CprModel:
 
     def counters_before(self, edge):
         return self.counter_history[edge - 1]
+
+    def read(self, edge, address):
+        """Data and response of a read whose handshake edge is edge."""
+        answer = response(address)
+        value = self.register_before(edge, address)
+        return (value if answer == OKAY else 0), answer
 
     def register_before(self, edge, address):
         if address in (ADDR_SLIP_PLUS, ADDR_SLIP_MINUS, ADDR_SLIP_HALF):

@@ -49,8 +49,8 @@ reason = "the divider register is clocked from the first levels of the tree, abo
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp*", "s_axi_rresp*"]
-reason = "this configuration signs off release 1.1, revision 0, in which every AXI response is OKAY: an address without a register reads as zero and ignores writes, so the slave has no error to report (revision 1 answers SLVERR there, see signoff/louvar_cpr_eco1.toml)"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "bit 0 of a response is 0 for OKAY and for SLVERR alike, the only responses that the slave gives; bit 1 comes from a flop"
 
 # scan_in carries a false path for setup in functional mode, which the
 # search takes for an asynchronous input.

@@ -29,6 +29,7 @@ module cpr_axi_master #(
   logic [7:0]  address [OPERATIONS];
   logic [31:0] data [OPERATIONS];
   logic [3:0]  strobe [OPERATIONS];
+  logic [1:0]  answer [OPERATIONS];
   int          raise_edge [OPERATIONS];
   int          expected_edge [OPERATIONS];
   string       label [OPERATIONS];
@@ -76,6 +77,13 @@ module cpr_axi_master #(
   bit          data_waiting = 0;
   logic [31:0] data_held = 0;
 
+  // BRESP and RRESP the slave must show in this cycle, known from its first reset edge
+  bit          levels_known = 0;
+  logic [1:0]  bresp_level = 2'b00;
+  logic [1:0]  rresp_level = 2'b00;
+  int          level_checks = 0;
+  int          error_responses = 0;
+
   int errors = 0;
   int messages = 0;
   bit monitoring = 0;
@@ -99,9 +107,10 @@ module cpr_axi_master #(
       $display("AXI edge %0d: %s", edge_number, text);
   endfunction
 
-  // Post an operation. A raise edge of NONE raises it as soon as its channel is free.
+  // Post an operation with the response it must get. A raise edge of NONE
+  // raises it as soon as its channel is free.
   function automatic int post(bit write, logic [7:0] where, logic [31:0] value, logic [3:0] bytes,
-                              int raise, int handshake, string name);
+                              logic [1:0] response, int raise, int handshake, string name);
     int index;
     index = count;
     if (index >= OPERATIONS) begin
@@ -113,6 +122,7 @@ module cpr_axi_master #(
     address[index] = where;
     data[index] = value;
     strobe[index] = bytes;
+    answer[index] = response;
     raise_edge[index] = raise;
     expected_edge[index] = handshake;
     label[index] = name;
@@ -170,6 +180,7 @@ module cpr_axi_master #(
         write_active = NONE;
         write_now = 1;
         write_now_operation = index;
+        bresp_level = answer[index];
         next_awvalid = 0;
         next_wvalid = 0;
         if (expected_edge[index] != NONE && expected_edge[index] != edge_number)
@@ -189,8 +200,10 @@ module cpr_axi_master #(
         index = write_waiting.pop_front();
         response_at[index] = edge_number;
         responses[index]++;
-        if (bresp !== 2'b00)
-          complain(edge_number, $sformatf("write '%s' BRESP %b", label[index], bresp));
+        if (bresp !== answer[index])
+          complain(edge_number, $sformatf("write '%s' of 0x%02h BRESP %b, expected %b",
+                                          label[index], address[index], bresp, answer[index]));
+        error_responses += answer[index] == 2'b10;
       end else begin
         complain(edge_number, "write response with no write waiting for it");
       end
@@ -207,6 +220,7 @@ module cpr_axi_master #(
         read_active = NONE;
         read_now = 1;
         read_now_operation = index;
+        rresp_level = answer[index];
         next_arvalid = 0;
         if (expected_edge[index] != NONE && expected_edge[index] != edge_number)
           complain(edge_number, $sformatf("read '%s' handshake at edge %0d, expected at edge %0d",
@@ -226,8 +240,10 @@ module cpr_axi_master #(
         response_at[index] = edge_number;
         responses[index]++;
         read_data[index] = rdata;
-        if (rresp !== 2'b00)
-          complain(edge_number, $sformatf("read '%s' RRESP %b", label[index], rresp));
+        if (rresp !== answer[index])
+          complain(edge_number, $sformatf("read '%s' of 0x%02h RRESP %b, expected %b",
+                                          label[index], address[index], rresp, answer[index]));
+        error_responses += answer[index] == 2'b10;
       end else begin
         complain(edge_number, "read data with no read waiting for it");
       end
@@ -241,6 +257,15 @@ module cpr_axi_master #(
   // this cycle: when it is high, the edge that ends the cycle is an axi_clk edge.
   function automatic void step(int edge_number, logic phase, logic aresetn_now, logic aresetn_next);
     int index;
+
+    // Check the response bits in every cycle, valid or not. They change only
+    // at a handshake edge of their channel and at an AXI reset edge.
+    if (levels_known) begin
+      level_checks++;
+      if (bresp !== bresp_level || rresp !== rresp_level)
+        complain(edge_number, $sformatf("BRESP %b and RRESP %b before this edge, expected %b and %b",
+                                        bresp, rresp, bresp_level, rresp_level));
+    end
 
     // apply what the last axi_clk edge decided
     awvalid = next_awvalid;
@@ -280,8 +305,13 @@ module cpr_axi_master #(
     end
     if (phase !== 1'b1)
       return;
-    if (aresetn_now === 1'b1)
+    if (aresetn_now === 1'b1) begin
       handshakes(edge_number);
+    end else begin
+      bresp_level = 2'b00;
+      rresp_level = 2'b00;
+      levels_known = 1;
+    end
 
     // ready levels for the next cycle
     next_bready = bready_stall == 0;

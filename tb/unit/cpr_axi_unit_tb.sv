@@ -53,7 +53,7 @@ module cpr_axi_unit_tb;
 
   function automatic logic [31:0] expected_read(input logic [7:0] address);
     case (address)
-      8'h00:   return {8'd0, 8'(REACH), 8'(LATENCY), 8'(LANES)};
+      8'h00:   return {8'h01, 8'(REACH), 8'(LATENCY), 8'(LANES)};
       8'h04:   return shadow[1] & 32'h1;
       8'h08:   return shadow[2];
       8'h0C:   return shadow[3] & 32'hFFFF;
@@ -62,6 +62,14 @@ module cpr_axi_unit_tb;
       8'h18:   return {16'd0, slip_minus_before};
       8'h1C:   return {16'd0, slip_half_before};
       default: return 32'd0;
+    endcase
+  endfunction
+
+  // OKAY for every register, read-only and write-only ones included
+  function automatic logic [1:0] expected_response(input logic [7:0] address);
+    case (address)
+      8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20: return 2'b00;
+      default: return 2'b10;
     endcase
   endfunction
 
@@ -97,6 +105,12 @@ module cpr_axi_unit_tb;
   int          reads;
   int          clears;
   logic [31:0] read_expected;
+  logic [1:0]  bresp_expected;
+  logic [1:0]  rresp_expected;
+  bit          write_seen [256];
+  bit          read_seen [256];
+  int          addresses_written;
+  int          addresses_read;
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -133,12 +147,14 @@ module cpr_axi_unit_tb;
     bit write_now;
     bit read_now;
     check(s_axi_awready == s_axi_wready, "AWREADY and WREADY differ");
-    check(s_axi_bresp == 2'b00 && s_axi_rresp == 2'b00, "response is not OKAY");
 
     if (!aresetn_before) begin
       check(!s_axi_awready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid,
             "handshake outputs not low after a reset edge");
       check(!slip_clear, "SLIP_CLEAR request after a reset edge");
+      check(s_axi_bresp === 2'b00 && s_axi_rresp === 2'b00, "response bits not OKAY after a reset edge");
+      bresp_expected = 2'b00;
+      rresp_expected = 2'b00;
       reset_shadow();
       return;
     end
@@ -153,6 +169,9 @@ module cpr_axi_unit_tb;
     if (write_now) begin
       int index;
       writes++;
+      bresp_expected = expected_response(awaddr_before);
+      addresses_written += !write_seen[awaddr_before];
+      write_seen[awaddr_before] = 1;
       check(s_axi_bvalid, "BVALID did not rise at the handshake edge");
       index = index_of(awaddr_before);
       if (index >= 1 && index <= 4) begin
@@ -185,6 +204,9 @@ module cpr_axi_unit_tb;
     end
     if (read_now) begin
       reads++;
+      rresp_expected = expected_response(araddr_before);
+      addresses_read += !read_seen[araddr_before];
+      read_seen[araddr_before] = 1;
       check(s_axi_rvalid, "RVALID did not rise at the handshake edge");
       check(s_axi_rdata == read_expected,
             $sformatf("read of %h gave %h, expected %h", araddr_before, s_axi_rdata, read_expected));
@@ -194,6 +216,12 @@ module cpr_axi_unit_tb;
     end else begin
       check(!s_axi_rvalid, "RVALID without a read");
     end
+
+    // response bits change only at a handshake edge of their channel
+    check(s_axi_bresp === bresp_expected,
+          $sformatf("BRESP %b, expected %b", s_axi_bresp, bresp_expected));
+    check(s_axi_rresp === rresp_expected,
+          $sformatf("RRESP %b, expected %b", s_axi_rresp, rresp_expected));
   endtask
 
   // configuration outputs follow the registers
@@ -214,14 +242,21 @@ module cpr_axi_unit_tb;
     bit aw_done;
     bit w_done;
     bit ar_done;
+    bit before_reset;
     aw_done = awready_before & awvalid_before;
     w_done  = wready_before & wvalid_before;
     ar_done = arready_before & arvalid_before;
 
+    // Only unmapped addresses shortly before each reset, so that both
+    // response bits are SLVERR when it comes.
+    before_reset = n % 9000 >= 8960;
+
     // hold each valid until its handshake
     if (!s_axi_awvalid || aw_done) begin
       s_axi_awvalid = ($urandom_range(2) == 0);
-      s_axi_awaddr  = addresses[$urandom_range(11)];
+      s_axi_awaddr  = ($urandom_range(3) == 0) ? 8'($urandom) : addresses[$urandom_range(11)];
+      if (before_reset)
+        s_axi_awaddr = addresses[9 + $urandom_range(2)];
     end
     if (!s_axi_wvalid || w_done) begin
       s_axi_wvalid = ($urandom_range(2) == 0);
@@ -234,7 +269,13 @@ module cpr_axi_unit_tb;
     end
     if (!s_axi_arvalid || ar_done) begin
       s_axi_arvalid = ($urandom_range(2) == 0);
-      s_axi_araddr  = ($urandom_range(3) == 0) ? s_axi_awaddr : addresses[$urandom_range(11)];
+      case ($urandom_range(5))
+        0, 1:    s_axi_araddr = s_axi_awaddr;
+        2:       s_axi_araddr = 8'($urandom);
+        default: s_axi_araddr = addresses[$urandom_range(11)];
+      endcase
+      if (before_reset)
+        s_axi_araddr = addresses[9 + $urandom_range(2)];
     end
     s_axi_bready = ($urandom_range(2) != 0);
     s_axi_rready = ($urandom_range(2) != 0);
@@ -257,6 +298,10 @@ module cpr_axi_unit_tb;
     reads = 0;
     clears = 0;
     read_expected = '0;
+    bresp_expected = 2'b00;
+    rresp_expected = 2'b00;
+    addresses_written = 0;
+    addresses_read = 0;
     reset_shadow();
     s_axi_aresetn = 1'b0;
     s_axi_awvalid = 1'b0;
@@ -292,7 +337,8 @@ module cpr_axi_unit_tb;
 
     $display("cpr_axi_unit_tb: %0d writes, %0d reads, %0d clears, %0d errors",
              writes, reads, clears, errors);
-    if (errors != 0 || writes < 100 || reads < 100 || clears == 0) begin
+    $display("cpr_axi_unit_tb: %0d of 256 addresses written, %0d of 256 read", addresses_written, addresses_read);
+    if (errors != 0 || writes < 100 || reads < 100 || clears == 0 || addresses_written != 256 || addresses_read != 256) begin
       $fatal(1, "cpr_axi_unit_tb: FAIL");
     end
     $display("cpr_axi_unit_tb: PASS");
