@@ -18,6 +18,7 @@
     "rtl/cpr_feeder.sv",
     "rtl/cpr_lane.sv",
     "rtl/cpr_quadrant.sv",
+    "rtl/cpr_revision.sv",
     "rtl/cpr_sine_table.sv",
     "rtl/cpr_slip.sv",
     "rtl/cpr_tile.sv",

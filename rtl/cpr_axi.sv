@@ -2,6 +2,10 @@
 module cpr_axi
   import cpr_pkg::*;
 (
+  // INFO[31:24], from the revision field (cpr_revision). A bench
+  // of the slave alone that leaves it open reads revision 1.
+  input  logic [7:0]  revision = 8'h01,
+
   input  logic        axi_clk,
   input  logic        s_axi_aresetn,
 
@@ -49,9 +53,8 @@ module cpr_axi
   localparam logic [7:0] ADDR_SLIP_HALF  = 8'h1C;
   localparam logic [7:0] ADDR_SLIP_CLEAR = 8'h20;
 
-  localparam logic [7:0] REVISION = 8'h01;
-
-  localparam logic [31:0] INFO = {REVISION, 8'(REACH), 8'(LATENCY), 8'(LANES)};
+  logic [31:0] info;
+  assign info = {revision, 8'(REACH), 8'(LATENCY), 8'(LANES)};
 
   logic        format;
   logic [31:0] ring;
@@ -161,7 +164,7 @@ module cpr_axi
   // read data
   always_comb begin
     case (s_axi_araddr)
-      ADDR_INFO:       read_value = INFO;
+      ADDR_INFO:       read_value = info;
       ADDR_FORMAT:     read_value = {31'd0, format};
       ADDR_RING:       read_value = ring;
       ADDR_SCALE:      read_value = {16'd0, scale};
@@ -190,3 +193,4 @@ module cpr_axi
   assign cfg_weight2     = weight[23:16];
 
 endmodule
+

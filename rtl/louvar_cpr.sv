@@ -1,7 +1,11 @@
 // Louvar-CPR top
 module louvar_cpr
   import cpr_pkg::*;
-(
+#(
+  // The revision that INFO[31:24] reads: the revision field's tie cells
+  // give it (cpr_revision).
+  parameter logic [7:0] REVISION = 8'h01
+) (
   // clock and reset, south
   input  logic                     clk,
   input  logic                     rst_n,
@@ -137,7 +141,16 @@ module louvar_cpr
   logic [15:0] slip_half;
   logic        slip_clear;
 
+  logic [7:0]  revision;
+
+  cpr_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   cpr_axi u_axi (
+    .revision        (revision),
     .axi_clk         (axi_clk),
     .s_axi_aresetn   (s_axi_aresetn),
     .s_axi_awvalid   (s_axi_awvalid),

@@ -15,6 +15,7 @@ RTL_FILES := \
   rtl/cpr_quadrant.sv \
   rtl/cpr_slip.sv \
   rtl/cpr_axi.sv \
+  rtl/cpr_revision.sv \
   rtl/cpr_config.sv \
   rtl/cpr_tile.sv \
   rtl/louvar_cpr.sv
