@@ -18,7 +18,7 @@ fi
 files=$(python3 -c '
 import json
 design = json.load(open("design.json"))
-cells = ["sim/%s_ASAP7_75t_L.sv" % cell for cell in ("BUFx4", "INVx1", "AO22x1", "ICGx1")]
+cells = ["sim/%s_ASAP7_75t_L.sv" % cell for cell in ("BUFx4", "INVx1", "AO22x1", "ICGx1", "TIEHIx1", "TIELOx1")]
 print(" ".join(cells + design["files"] + design["bench"]["files"]))
 ') || exit 2
 for file in $files; do
