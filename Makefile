@@ -10,7 +10,8 @@ LEVEL_SETTINGS := TOP OUT LEFS LIBS_SS LIBS_FF LIBS_TT TAP_CELL PLACE_SITE \
   DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y TAP_DISTANCE \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PLACE_DENSITY \
   SCAN_CHAINS CLOCK_BUFFERS SDC_FUNC SDC_SHIFT \
-  FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE SETUP_MARGIN HOLD_MARGIN
+  FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE SETUP_MARGIN HOLD_MARGIN \
+  SPARE_GRID SPARE_UNITS SPARE_UNIT_CLUSTERS SPARE_STRIPS SPARE_ROW_MASTER SPARE_CLOCK_PORT MACRO_KEEPOUT
 $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting))),$(eval undefine $(setting))))
 
 include tools/tools.mk
@@ -51,6 +52,12 @@ DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
 SYNTH_DONT_USE := $(DONT_USE_COMMON) SDF* ICG*
 FLOW_DONT_USE := $(DONT_USE_COMMON) ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
+# Spare cells, one fixed mix a cluster: inverters and buffers, two-input
+# NAND and NOR, an AOI and an OAI, AO22 with an inverter as the two-input
+# mux (the library has no MUX2), scan flops and both tie values.
+SPARE_MIX := INVx2:2 BUFx2:1 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI22x1:1 AO22x1:1 SDFHx1:2 TIEHIx1:1 TIELOx1:1
+SPARE_FLAVOUR := L
+
 TAP_CELL := TAPCELL_ASAP7_75t_L
 FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
@@ -71,6 +78,8 @@ export DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PLACE_DENSITY
 export SCAN_CHAINS CLOCK_BUFFERS SDC_FUNC SDC_SHIFT THREADS
 export FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE SETUP_MARGIN HOLD_MARGIN
+export SPARE_MIX SPARE_FLAVOUR SPARE_GRID SPARE_UNITS SPARE_UNIT_CLUSTERS SPARE_STRIPS SPARE_ROW_MASTER
+export SPARE_CLOCK_PORT MACRO_KEEPOUT
 
 # Settings that every stage digest records beside the files.
 DIGEST_SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) DIE=$(DIE_WIDTH)x$(DIE_HEIGHT) \
@@ -140,7 +149,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),$(FLOORPLAN_SCRIPTS),ss))
 $(eval $(call layout_stage,scan_swap,$(OUT)/floorplan/floorplan.odb,$(SCAN_SWAP_SCRIPTS),ss))
 $(eval $(call layout_stage,global_place,$(OUT)/scan_swap/scan_swap.odb,$(GLOBAL_PLACE_SCRIPTS),ss))
-$(eval $(call layout_stage,scan_stitch,$(OUT)/global_place/global_place.odb,$(SCAN_STITCH_SCRIPTS),ss))
+$(eval $(call layout_stage,scan_stitch,$(OUT)/global_place/global_place.odb,$(SCAN_STITCH_SCRIPTS),ss,flow/common/free_sites.tcl))
 $(eval $(call layout_stage,place,$(OUT)/scan_stitch/scan_stitch.odb,$(PLACE_SCRIPTS),ss))
 $(eval $(call layout_stage,cts,$(OUT)/place/place.odb,$(CTS_SCRIPTS),ss ff))
 $(eval $(call layout_stage,global_route,$(OUT)/cts/cts.odb,$(GLOBAL_ROUTE_SCRIPTS),ss ff))
@@ -209,7 +218,8 @@ $(CHECK_DEF): $(OUT)/place/place.odb
 
 CHECK_ARGS = --def $(CHECK_DEF) --lef "$(LEFS)" --rules $(PIN_RULES) --settings $(LEVEL_CONFIG) \
   --limits signoff/$(LEVEL).limits.toml --util-target $(UTIL_TARGET) --util-tolerance $(UTIL_TOLERANCE) \
-  --chains $(SCAN_CHAINS) --first-chain $(or $(SCAN_FIRST_CHAIN),0) --halo $(or $(MACRO_HALO),0) --macro-orients "$(or $(MACRO_ORIENTS),N FN S FS)"
+  --chains $(SCAN_CHAINS) --first-chain $(or $(SCAN_FIRST_CHAIN),0) --halo $(or $(MACRO_HALO),0) --macro-orients "$(or $(MACRO_ORIENTS),N FN S FS)" \
+  --spare-mix "$(SPARE_MIX)" $(if $(filter rtl/cpr_revision.sv,$(RTL_FILES)),--revision u_revision)
 
 check: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_ARGS)

@@ -2,7 +2,9 @@
 """Floorplan and scan check of a placed level."""
 
 import argparse
+import math
 import re
+import statistics
 import sys
 import tempfile
 import tomllib
@@ -14,6 +16,10 @@ ORIENTS = {
 }
 SAME_Y = 0.001
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SPARE = re.compile(r"spare_c(\d\d)_\d+")
+TIE_NET = re.compile(r"spare_c\d\d_(low|high)")
+REVISION_BITS = 8
+REVISION_GAP = 0.5
 
 
 class CheckError(Exception):
@@ -52,6 +58,26 @@ def read_lef_sizes(paths):
             elif words[0] == "END" and len(words) == 2 and words[1] in (macro, site):
                 macro = site = None
     return sizes, classes, sites
+
+
+def read_lef_pins(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+                directions[macro] = {}
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin and words[1] in ("INPUT", "OUTPUT"):
+                directions[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pin = None
+    return directions
 
 
 def section(text, name):
@@ -464,6 +490,283 @@ def check_chains(design, chains, first_chain, failures):
         failures.append(("chains", f"{len(loose)} scan flops whose SE is not on the scan_en buffer tree"))
 
 
+def centre(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+def pin_nets(design):
+    return {(inst, pin): net for net, data in design["nets"].items() for inst, pin in data["pins"]}
+
+
+def spare_clusters(design):
+    clusters = {}
+    for name, component in design["components"].items():
+        match = SPARE.fullmatch(name)
+        if match:
+            clusters.setdefault(f"spare_c{match.group(1)}", {})[name] = component
+    return clusters
+
+
+def check_spare_cells(design, clusters, directions, mix_text, failures):
+    mix = {}
+    for entry in mix_text.split():
+        cell, count = entry.split(":")
+        mix[cell] = int(count)
+    components = design["components"]
+
+    # mix and flavour
+    for cluster, members in sorted(clusters.items()):
+        held = {}
+        for name, component in members.items():
+            cell = re.sub(r"_ASAP7_75t_\w+$", "", component["master"])
+            held[cell] = held.get(cell, 0) + 1
+            if not re.search(r"_ASAP7_75t_(L|R)$", component["master"]):
+                failures.append(("spares", f"{name} is {component['master']}, where spares take LVT or RVT cells"))
+        for cell in sorted(set(mix) | set(held)):
+            if held.get(cell, 0) != mix.get(cell, 0):
+                failures.append(("spares", f"{cluster} holds {held.get(cell, 0)} {cell}, "
+                                 f"the mix asks for {mix.get(cell, 0)}"))
+
+    # nets around the spares
+    net_of = pin_nets(design)
+    nets = design["nets"]
+
+    def master_of(inst):
+        return components.get(inst, {}).get("master", "")
+
+    def direction(inst, pin):
+        return directions.get(master_of(inst), {}).get(pin, "")
+
+    def fan_out(net):
+        found, frontier = {net}, [net]
+        while frontier:
+            for inst, pin in nets.get(frontier.pop(), {"pins": []})["pins"]:
+                if pin == "A" and re.match(r"(BUF|HB|INV)", master_of(inst)):
+                    out = net_of.get((inst, "Y"))
+                    if out and out not in found:
+                        found.add(out)
+                        frontier.append(out)
+        return found
+
+    def ends_at_scan_out(net):
+        return any(inst == "PIN" and pin.startswith("scan_out")
+                   for current in fan_out(net) for inst, pin in nets.get(current, {"pins": []})["pins"])
+
+    enable = fan_out(net_of[("PIN", "scan_en")]) if ("PIN", "scan_en") in net_of else set()
+
+    # tie nets
+    for cluster, members in sorted(clusters.items()):
+        for net, tie in ((f"{cluster}_low", "TIELO"), (f"{cluster}_high", "TIEHI")):
+            if net not in nets:
+                failures.append(("spares", f"{cluster} has no net {net}"))
+                continue
+            drivers = [(inst, pin) for inst, pin in nets[net]["pins"]
+                       if inst == "PIN" or direction(inst, pin) != "INPUT"]
+            if len(drivers) != 1 or drivers[0][0] not in members or not master_of(drivers[0][0]).startswith(tie):
+                sources = " ".join(f"{inst} {pin}" for inst, pin in drivers) or "nothing"
+                failures.append(("spares", f"{net} is driven by {sources}, not by the cluster's own {tie}"))
+            strangers = [f"{inst} {pin}" for inst, pin in nets[net]["pins"]
+                         if (inst, pin) not in drivers and inst not in members]
+            if strangers:
+                failures.append(("spares", f"{net} reaches {strangers[0]}, outside its cluster"))
+
+    # cell pins
+    for cluster, members in sorted(clusters.items()):
+        ties = (f"{cluster}_low", f"{cluster}_high")
+        for name, component in sorted(members.items()):
+            master = component["master"]
+            if master not in directions:
+                raise CheckError(f"cell {master} of {name} not in the LEF files")
+            if master.startswith(("TIELO", "TIEHI")):
+                continue
+            if master.startswith("SDF"):
+                if net_of.get((name, "D")) != ties[0]:
+                    failures.append(("spares", f"{name} D is not tied low ({net_of.get((name, 'D'), 'open')})"))
+                if net_of.get((name, "SE")) not in enable:
+                    failures.append(("spares", f"{name} SE is off the scan_en tree"))
+                clock = net_of.get((name, "CLK"))
+                if (clock is None or TIE_NET.fullmatch(clock) or not any(
+                        inst == "PIN" or direction(inst, pin) == "OUTPUT" for inst, pin in nets[clock]["pins"])):
+                    failures.append(("spares", f"{name} CLK is on no driven clock net ({clock or 'open'})"))
+                scan_in = net_of.get((name, "SI"))
+                if scan_in is None or TIE_NET.fullmatch(scan_in):
+                    failures.append(("spares", f"{name} SI is off the scan chains ({scan_in or 'open'})"))
+                scan_out = net_of.get((name, "QN"))
+                if scan_out is None or len(nets[scan_out]["pins"]) < 2:
+                    failures.append(("spares", f"{name} QN drives nothing, off the scan chains"))
+                    continue
+                for inst, pin in nets[scan_out]["pins"]:
+                    reader = master_of(inst)
+                    if ((inst, pin) == (name, "QN") or pin == "SI" and reader.startswith("SDF")
+                            or pin == "D" and reader.startswith("DLL")
+                            or pin == "A" and reader.startswith("BUF") and ends_at_scan_out(net_of.get((inst, "Y")))):
+                        continue
+                    failures.append(("spares", f"{name} QN reaches {inst} {pin}, off the scan chain"))
+                continue
+            for pin, way in directions[master].items():
+                net = net_of.get((name, pin))
+                if way == "INPUT" and net not in ties:
+                    failures.append(("spares", f"{name} {pin} is not tied ({net or 'open'})"))
+                elif way == "OUTPUT" and net and len(nets[net]["pins"]) > 1:
+                    failures.append(("spares", f"{name} output {pin} drives {net}, a net with loads"))
+
+
+def check_spare_places(design, clusters, sizes, classes, settings, failures):
+    components = design["components"]
+
+    # cluster middles
+    middles = {}
+    for cluster, members in sorted(clusters.items()):
+        points = [centre(c, sizes) for c in members.values() if c["status"] != "UNPLACED"]
+        if len(points) < len(members):
+            failures.append(("spares", f"{cluster} has unplaced cells"))
+        if points:
+            middles[cluster] = (statistics.fmean(p[0] for p in points), statistics.fmean(p[1] for p in points))
+    expected = 0
+
+    # grid reach
+    grid = settings.get("SPARE_GRID", "").split()
+    if grid:
+        columns, lines = int(grid[0]), int(grid[1])
+        expected += columns * lines
+        if "SPARE_REACH" not in settings:
+            failures.append(("spares", "SPARE_GRID is set without SPARE_REACH"))
+        else:
+            reach = float(settings["SPARE_REACH"])
+            points = list(middles.values())
+            far = logic = 0
+            worst = 0.0
+            for name, component in components.items():
+                kind = classes.get(component["master"], "")
+                if (SPARE.fullmatch(name) or component["status"] == "UNPLACED" or not kind.startswith("CORE")
+                        or kind in ("CORE WELLTAP", "CORE SPACER")):
+                    continue
+                x, y = centre(component, sizes)
+                nearest = math.sqrt(min((x - mx) ** 2 + (y - my) ** 2 for mx, my in points))
+                logic += 1
+                worst = max(worst, nearest)
+                if nearest > reach:
+                    far += 1
+            print(f"  grid {columns} x {lines}: {logic} core cells, the farthest {worst:.1f} um from a cluster "
+                  f"(reach {reach} um)")
+            if far:
+                failures.append(("spares", f"{far} core cells lie beyond {reach} um of every cluster, "
+                                 f"the farthest {worst:.1f} um"))
+
+    # unit reach
+    units = settings.get("SPARE_UNITS", "").split()
+    missing = [name for name in ("SPARE_UNIT_REACH", "SPARE_UNIT_GATES", "SPARE_UNIT_FLOPS") if name not in settings]
+    if units:
+        expected += int(settings.get("SPARE_UNIT_CLUSTERS", "2")) * len(units)
+        if missing:
+            failures.append(("spares", f"SPARE_UNITS is set without {' '.join(missing)}"))
+            units = []
+    for unit in units:
+        reach = float(settings["SPARE_UNIT_REACH"])
+        registers = [centre(c, sizes) for name, c in components.items() if name.startswith(unit + ".")
+                     and re.match(r"(DFF|SDF)", c["master"]) and c["status"] != "UNPLACED"]
+        if not registers:
+            failures.append(("spares", f"{unit} has no placed registers"))
+            continue
+        mx = statistics.median(p[0] for p in registers)
+        my = statistics.median(p[1] for p in registers)
+        gates = flops = 0
+        for members in clusters.values():
+            for component in members.values():
+                if component["status"] == "UNPLACED" or component["master"].startswith(("TIELO", "TIEHI")):
+                    continue
+                x, y = centre(component, sizes)
+                if math.hypot(x - mx, y - my) <= reach:
+                    if component["master"].startswith("SDF"):
+                        flops += 1
+                    else:
+                        gates += 1
+        print(f"  {unit}: {gates} spare gates and {flops} spare flops within {reach} um of ({mx:.1f}, {my:.1f})")
+        if gates < int(settings["SPARE_UNIT_GATES"]) or flops < int(settings["SPARE_UNIT_FLOPS"]):
+            failures.append(("spares", f"{unit} has {gates} spare gates and {flops} spare flops within {reach} um "
+                             f"of its registers, at least {settings['SPARE_UNIT_GATES']} and "
+                             f"{settings['SPARE_UNIT_FLOPS']} wanted"))
+
+    # strips around the macro row
+    strips = settings.get("SPARE_STRIPS", "").split()
+    if strips:
+        row_master = settings.get("SPARE_ROW_MASTER", "cpr_tile")
+        boxes = []
+        for component in components.values():
+            if component["master"] == row_master and component["status"] != "UNPLACED":
+                width, height = sizes[row_master]
+                boxes.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+        if not boxes:
+            failures.append(("spares", f"no {row_master} placed, so the strips have no row"))
+            strips = []
+        else:
+            x0, y0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
+            x1, y1 = max(b[2] for b in boxes), max(b[3] for b in boxes)
+        for strip, count in zip(strips[::2], strips[1::2]):
+            expected += int(count)
+            inside = {
+                "south": lambda x, y: y < y0 and x0 <= x <= x1,
+                "north": lambda x, y: y > y1 and x0 <= x <= x1,
+                "west": lambda x, y: x < x0,
+                "east": lambda x, y: x > x1,
+            }.get(strip)
+            if inside is None:
+                failures.append(("spares", f"unknown strip {strip} in SPARE_STRIPS"))
+                continue
+            held = sum(1 for x, y in middles.values() if inside(x, y))
+            print(f"  {strip} strip: {held} cluster middles, at least {count}")
+            if held < int(count):
+                failures.append(("spares", f"the {strip} strip holds {held} cluster middles, at least {count} wanted"))
+
+    # cluster count
+    print(f"  {len(clusters)} clusters, the settings give {expected}")
+    if len(clusters) != expected:
+        failures.append(("spares", f"{len(clusters)} clusters, the settings give {expected}"))
+
+
+def check_revision(design, sizes, field, failures):
+    components = design["components"]
+    net_of = pin_nets(design)
+    value = pairs = 0
+    for bit in range(REVISION_BITS):
+        high_name, low_name = f"{field}.g_bit[{bit}].u_high", f"{field}.g_bit[{bit}].u_low"
+        high, low = components.get(high_name), components.get(low_name)
+        if (not high or not low or not high["master"].startswith("TIEHIx1_")
+                or not low["master"].startswith("TIELOx1_")):
+            failures.append(("revision", f"bit {bit} has no TIEHIx1 and TIELOx1 pair"))
+            continue
+        if "UNPLACED" in (high["status"], low["status"]):
+            failures.append(("revision", f"bit {bit} has unplaced tie cells"))
+            continue
+        pairs += 1
+
+        # side by side
+        if abs(high["y"] - low["y"]) > 1e-3:
+            failures.append(("revision", f"bit {bit}: its tie cells stand in different rows, "
+                             f"{abs(high['y'] - low['y']):.3f} um apart"))
+        else:
+            gap = (max(high["x"], low["x"])
+                   - min(high["x"] + sizes[high["master"]][0], low["x"] + sizes[low["master"]][0]))
+            if gap > REVISION_GAP + 1e-6:
+                failures.append(("revision", f"bit {bit}: its tie cells stand {gap:.3f} um apart, "
+                                 f"at most {REVISION_GAP} um allowed"))
+
+        # one output in use
+        loads = []
+        for inst, pin in ((high_name, "H"), (low_name, "L")):
+            net = net_of.get((inst, pin))
+            loads.append(len(design["nets"][net]["pins"]) - 1 if net else 0)
+        if (loads[0] > 0) == (loads[1] > 0):
+            which = "both" if loads[0] else "neither"
+            failures.append(("revision", f"bit {bit}: {which} of its tie cells drive loads"))
+        elif loads[0]:
+            value |= 1 << bit
+    print(f"  {pairs} of {REVISION_BITS} bits with a tie pair, value 0x{value:02x}")
+
+
 def check_layers(design, settings, limits, failures):
     top_layer = limits.get("routing", {}).get("top_layer")
     supply_layer = limits.get("routing", {}).get("top_supply_layer", top_layer)
@@ -517,10 +820,23 @@ def run_checks(args, def_path):
     check_chains(design, args.chains, args.first_chain, failures)
     print("check layers")
     check_layers(design, settings, limits, failures)
+    if args.spare_mix:
+        print("check spares")
+        clusters = spare_clusters(design)
+        print(f"  {len(clusters)} clusters of {sum(len(c) for c in clusters.values())} cells, mix {args.spare_mix}")
+        if clusters:
+            check_spare_cells(design, clusters, read_lef_pins(args.lef.split()), args.spare_mix, failures)
+            check_spare_places(design, clusters, sizes, classes, settings, failures)
+        else:
+            failures.append(("spares", "no spare cells, though a spare mix is given"))
+    if args.revision:
+        print("check revision")
+        check_revision(design, sizes, args.revision, failures)
     return failures
 
 
-def mutate(text, mutation):
+def mutate(text, mutation, distance=0.0, field=""):
+    nets = section(text, "NETS")
     if mutation == "pin off its track":
         changed = re.sub(r"(- eb_sum1_out\[0\] [^;]*?(?:PLACED|FIXED) \( -?\d+ )(-?\d+)",
                          lambda m: m.group(1) + str(int(m.group(2)) + 96), text, count=1)
@@ -532,6 +848,36 @@ def mutate(text, mutation):
     elif mutation == "outline":
         changed = re.sub(r"^DIEAREA \( 0 0 \) \( (\d+)", lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) + 432}",
                          text, count=1, flags=re.M)
+    elif mutation == "spare cell missing":
+        name = re.search(r"^ *- (spare_c\d\d_\d+) (?!TIE)\S+ ", text, re.M).group(1)
+        changed = re.sub(rf"^ *- {name} [^;]*;\n", "", text, count=1, flags=re.M)
+        changed = re.sub(rf" \( {name} \S+ \)", "", changed)
+    elif mutation == "spare output with a load":
+        # The load is taken off a flop's data input, which no other check follows.
+        name = re.search(r"^ *- (spare_c\d\d_\d+) (?:INV|BUF)\S+ ", text, re.M).group(1)
+        load = re.search(r" \( ((?!spare_|scan_)[^\s()]+) D \)", nets).group(0)
+        changed = text.replace(load, "", 1)
+        changed = changed.replace("\nEND NETS", f"\n    - {name}_out ( {name} Y ){load} ;\nEND NETS", 1)
+    elif mutation == "spare cell in SLVT":
+        changed = re.sub(r"^( *- spare_c\d\d_\d+ \S+_ASAP7_75t_)L ", r"\1SL ", text, count=1, flags=re.M)
+    elif mutation == "spare input untied":
+        tie = re.search(r"^ *- spare_c\d\d_low [^;]*", nets, re.M).group(0)
+        pin = re.search(r" \( spare_c\d\d_\d+ (?!D |L )\S+ \)", tie).group(0)
+        changed = text.replace(tie, tie.replace(pin, "", 1), 1)
+        other = re.search(r"^ *- (?!spare_)\S+", section(changed, "NETS"), re.M).group(0)
+        changed = changed.replace("\n" + other, "\n" + other + pin, 1)
+    elif mutation == "spare cluster moved away":
+        scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+        width = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+)", text, re.M).group(1))
+        place = r"(^ *- spare_c00_\d+ \S+ \+ (?:PLACED|FIXED) \( )(-?\d+)"
+        xs = [int(x) for _, x in re.findall(place, text, re.M)]
+        shift = int(distance * scale) * (1 if xs and sum(xs) / len(xs) < width / 2 else -1)
+        changed = re.sub(place, lambda m: m.group(1) + str(int(m.group(2)) + shift), text, flags=re.M)
+    elif mutation == "revision pair apart":
+        scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+        escaped = r"\\?\.".join(re.escape(part) for part in field.split("."))
+        changed = re.sub(rf"(- {escaped}\\?\.g_bit\\?\[0\\?\]\\?\.u_low \S+ \+ (?:PLACED|FIXED) \( )(-?\d+)",
+                         lambda m: m.group(1) + str(int(m.group(2)) + 4 * scale), text, count=1)
     else:
         raise CheckError(mutation)
     if changed == text:
@@ -540,21 +886,38 @@ def mutate(text, mutation):
 
 
 def selftest(args):
-    expected = {"pin off its track": "offsets", "broken chain": "chains",
-                "clock off the middle": "offsets", "outline": "outline"}
-    base = {kind for kind, _ in run_checks(args, args.def_file)}
     text = Path(args.def_file).read_text()
+    expected = {}
+    if re.search(r"^ *- eb_sum1_out\[0\] ", text, re.M):
+        expected["pin off its track"] = ("offsets", "")
+    expected.update({"broken chain": ("chains", ""), "clock off the middle": ("offsets", ""),
+                     "outline": ("outline", "")})
+
+    # spare and revision mutations
+    settings = read_settings(args.settings)
+    if args.spare_mix:
+        expected.update({
+            "spare cell missing": ("spares", "the mix asks"),
+            "spare output with a load": ("spares", "output"),
+            "spare cell in SLVT": ("spares", "LVT or RVT"),
+            "spare input untied": ("spares", "not tied"),
+            "spare cluster moved away": ("spares", "beyond|within"),
+        })
+    if args.revision:
+        expected["revision pair apart"] = ("revision", "apart")
+    distance = 3 * float(settings.get("SPARE_REACH") or settings.get("SPARE_UNIT_REACH") or 30)
+
+    base = {kind for kind, _ in run_checks(args, args.def_file)}
     missed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for mutation, kind in expected.items():
+        for mutation, (kind, pattern) in expected.items():
             path = Path(folder) / "mutated.def"
-            path.write_text(mutate(text, mutation))
+            path.write_text(mutate(text, mutation, distance, args.revision))
             print(f"self-test: {mutation}")
             found = run_checks(args, path)
-            kinds = {k for k, _ in found}
-            if kind in kinds and kind not in base:
-                message = next(m for k, m in found if k == kind)
-                print(f"self-test: {mutation}: caught by {kind} ({message})")
+            matching = [m for k, m in found if k == kind and re.search(pattern, m)]
+            if matching and kind not in base:
+                print(f"self-test: {mutation}: caught by {kind} ({matching[0]})")
             elif kind in base:
                 print(f"self-test: {mutation}: {kind} fails on the clean input too, so this proves nothing")
                 missed += 1
@@ -578,6 +941,8 @@ def main():
     parser.add_argument("--first-chain", type=int, default=0)
     parser.add_argument("--halo", type=float, default=0.0)
     parser.add_argument("--macro-orients", default="N FN S FS")
+    parser.add_argument("--spare-mix", default="", help="cluster mix, such as INVx2:2 BUFx2:1")
+    parser.add_argument("--revision", default="", help="instance of the revision field")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     try:
@@ -590,6 +955,7 @@ def main():
     for kind, message in failures:
         print(f"FAIL {kind}: {message}")
     kinds = {"outline", "utilization", "keepouts", "macros", "flavours", "pins", "offsets", "chains", "layers"}
+    kinds |= {kind for kind, given in (("spares", args.spare_mix), ("revision", args.revision)) if given}
     failed = {kind for kind, _ in failures}
     print(f"{len(kinds - failed)} passed, {len(failed)} failed")
     return 1 if failures else 0

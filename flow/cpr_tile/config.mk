@@ -74,13 +74,21 @@ SCAN_CHAINS := 8
 FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/power.tcl $(FLOW_DIR)/pins.tcl
 SCAN_SWAP_SCRIPTS := flow/common/scan_swap.tcl
 GLOBAL_PLACE_SCRIPTS := $(FLOW_DIR)/global_place.tcl
-SCAN_STITCH_SCRIPTS := flow/common/scan_stitch.tcl
+SCAN_STITCH_SCRIPTS := flow/common/spares.tcl flow/common/scan_stitch.tcl
 PLACE_SCRIPTS := $(FLOW_DIR)/place.tcl
 CTS_SCRIPTS := $(FLOW_DIR)/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl
 ROUTE_SCRIPTS := $(FLOW_DIR)/route.tcl $(ROUTED_REPAIR) flow/common/route_report.tcl
 FILL_SCRIPTS := $(FLOW_DIR)/fill.tcl flow/common/route_report.tcl
 ABSTRACT_FROM := route
+
+# spare cells
+# A 3 x 7 grid of clusters over the core puts every cell within 13.9 um
+# of a cluster's middle (half the 20.9 x 18.2 um pitch on each axis), and
+# its 21 clusters of 14 cells are 0.9% of the tile's 33,700 logic cells.
+SPARE_GRID := 3 7
+SPARE_CLOCK_PORT := clk
+SPARE_REACH := 15
 
 # repair
 # The wrap slots' bound leaves a few ends that repair cannot meet, so it

@@ -98,6 +98,22 @@ SCAN_OUT_BUFFER_LEVEL := centre
 # placement
 PLACE_DENSITY := 0.60
 
+# spare cells
+# Two clusters of 14 stand at the middle of the registers of the AXI
+# slave, the slip detector and the quadrant unit, 20 gates and 4 flops
+# within SPARE_UNIT_REACH of each. Those six also serve the west column,
+# the middle channel and the middle of the north strip. The south strip
+# gets two, the outer north strip two and the east column one: 11
+# clusters, 154 cells, 1.4% of the top's 11,000 cells.
+SPARE_UNITS := u_axi u_slip u_quadrant
+SPARE_UNIT_CLUSTERS := 2
+SPARE_STRIPS := south 2 north 2 east 1
+SPARE_ROW_MASTER := cpr_tile
+SPARE_CLOCK_PORT := clk
+SPARE_UNIT_REACH := 30
+SPARE_UNIT_GATES := 20
+SPARE_UNIT_FLOPS := 4
+
 # clock tree
 # The symbol input registers get a subtree of their own that clocks them
 # INPUT_CLOCK_EARLY ps ahead of the other registers at the fast corner.
@@ -122,7 +138,7 @@ FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR
   $(FLOW_DIR)/power.tcl
 SCAN_SWAP_SCRIPTS := flow/common/scan_swap.tcl
 GLOBAL_PLACE_SCRIPTS := $(FLOW_DIR)/global_place.tcl
-SCAN_STITCH_SCRIPTS := flow/common/scan_stitch.tcl
+SCAN_STITCH_SCRIPTS := flow/common/spares.tcl $(FLOW_DIR)/revision.tcl flow/common/scan_stitch.tcl
 PLACE_SCRIPTS := $(FLOW_DIR)/place.tcl
 CTS_SCRIPTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/input_report.tcl
 GLOBAL_ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/input_report.tcl

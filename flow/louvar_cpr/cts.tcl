@@ -17,6 +17,20 @@ proc driver_of {net} {
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# AXI clock registers
+# The slave's registers and the spare flops beside it hang on axi_clk,
+# behind the clock mux, and stay out of the core clock's figures.
+set axi_registers {}
+foreach inst [$block getInsts] {
+    if {![string match u_axi.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        dict set axi_registers [[$iterm getInst] getName] 1
+    }
+}
+proc on_axi_clock {inst} {
+    dict exists $::axi_registers [$inst getName]
+}
+
 # register file clocks
 # The tree builder would put the register files on a macro tree of their
 # own, clocked well before the flops. Their clock pins are taken off the
@@ -52,7 +66,7 @@ set_propagated_clock [all_clocks]
 # The AXI registers sit behind the clock mux and are left out.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [string match u_axi.* [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [on_axi_clock $inst]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     if {$clock_net eq "NULL"} continue
     set driver [driver_of $clock_net]
@@ -155,7 +169,7 @@ estimate_parasitics -placement
 
 set other_registers {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [string match u_axi.* [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [on_axi_clock $inst]} continue
     if {[string match $::env(INPUT_REGISTERS) [$inst getName]]} continue
     if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
     lappend other_registers $inst
@@ -325,7 +339,7 @@ foreach blockage [$block getBlockages] {
 # repair
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 0 {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 
