@@ -21,3 +21,8 @@ proc level_sets {name} {
 if {[level_sets REPAIR_REACHABLE]} {
     set_opt_config -close_reachable 1
 }
+
+# The top's hold repairs take this router option, which limits each
+# repair to the ends that miss their margin. The layout scripts name the
+# variable, not the option.
+set ::hold_repair_options {-hold_missed_only}
