@@ -58,3 +58,49 @@ reason = "bit 0 of a response is 0 for OKAY and for SLVERR alike, the only respo
 scheme = "other"
 from = ["scan_in"]
 reason = "scan data reach only the scan inputs of flops, which functional mode never selects with scan_en held low; the shift mode times scan_in against the shift clock"
+
+# Faults in the slave's response logic and the revision field, which the
+# mutant draw leaves out. Each patch must fail its bench run.
+[[fault]]
+patch = "tests/faults/axi_read_error_reset.patch"
+fails = "bench:run/test=reset_axi"
+
+[[fault]]
+patch = "tests/faults/axi_write_error_reset.patch"
+fails = "bench:run/test=reset_axi"
+
+[[fault]]
+patch = "tests/faults/axi_write_error_accept_edge.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/axi_read_error_rready.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/axi_write_error_sticky.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/axi_read_error_awaddr.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/axi_decode_bit7.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/axi_decode_bits1to0.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/axi_bresp_bit0.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/axi_slip_clear_unmapped.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/revision_zero.patch"
+fails = "bench:run/test=workload"
