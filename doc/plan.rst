@@ -277,6 +277,86 @@ pins. The west column holds the AXI4-Lite pins, the slave, the first
 configuration stage and the divider. The wrap registers sit in the channel
 between tiles 3 and 4 on the straight nets between the facing pins.
 
+Spare cells
+-----------
+
+A block that has gone to integration takes its late fixes in metal only,
+so both levels carry spare cells in their base layers. The changes that
+such a block typically gets late are small, and each needs only a few
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - late change
+     - cells it needs
+   * - a register's reset value
+     - one inverter, or a NAND2 or NOR2 in place of the reset gate
+   * - a status or enable bit
+     - one flop and a NAND2 or NOR2 to gate it
+   * - a few gates of decode
+     - two to four NAND2, NOR2, AOI22 or OAI22
+   * - a mux on a register's input
+     - an AO22 and an inverter (the library has no MUX2 cell)
+   * - a counter that saturates
+     - per bit, one flop with an AOI22 or OAI22 and an inverter
+   * - one more register bit
+     - one flop, an AO22 and an inverter for its load enable
+
+Every cluster holds the same 14 cells, enough for any one row of the
+table or a two-bit saturating counter: ten gates (two INVx2, one BUFx2,
+two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and one AO22x1), two
+SDFHx1 flops, and one tie-high and one tie-low cell. They are LVT, the design's own flavour for its flops
+and units, never SLVT. A cluster takes 1.78 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters and places
+     - cells
+   * - ``cpr_tile``
+     - a 3 x 7 grid over the core, at a pitch of 20.9 x 18.2 um, so that
+       no cell lies farther than 13.9 um (half the pitch on each axis) from
+       a cluster's middle; 15 um is the limit that the floorplan check holds
+     - 21 clusters, 294 cells, 0.9% of the 33,700 logic cells and 0.5 points
+       of utilization
+   * - ``louvar_cpr``
+     - two clusters at the middle of the registers of each of the AXI
+       slave, the slip detector and the quadrant unit, which puts 20 gates
+       and 4 flops within 30 um of each, as the check holds,
+       which also serve the west column, the middle channel and the middle
+       of the north strip; two in the south strip, two in the outer north
+       strip and one in the east column
+     - 11 clusters, 154 cells, 1.4% of the top's 11,000 cells
+
+``flow/common/spares.tcl`` creates the clusters after global placement and
+before the scan stitch. It finds each place by query (the grid, the middle
+of a unit's registers, or points spread along a strip around the row of
+tiles) and puts the cluster's cells on the free sites nearest it, fixed
+there, so that placement, repair, the clock tree builder and fill work
+around them. The cells are named ``spare_cNN_I`` (cluster ``NN``), and the
+cluster's tie nets ``spare_cNN_low`` and ``spare_cNN_high``. The inputs of
+every spare gate are tied, NOR and OAI inputs high and the others low, so
+each tie cell drives about half of the cluster's 25 inputs. Gate outputs
+are left open. Spare gates and tie nets are marked so that repair neither
+sizes, buffers nor removes them, and the tie fan-out repair leaves them.
+
+The spare flops are scan flops with their data input tied low. Each takes
+its clock from the tree at build time, like any other register (in the
+tile ``clk``, at the top the clock of the unit that its cluster serves:
+``axi_clk`` beside the slave, ``clk`` elsewhere), and its scan enable, and
+the scan stitch puts it on a chain by place like the design's own flops.
+The flops are therefore on the chains, and the full-scan check counts them.
+A metal-only change that uses a spare flop moves only its data input from
+the tie net to the new logic and takes its output from the chain link that
+``QN`` already drives, so its clock and its scan path need no change.
+
+The spares count into every figure: the cell counts, the utilization,
+the hold-buffer and SLVT shares, and power. The floorplan check holds
+each cluster to the mix, the tie nets and open outputs, the places
+against the distances above, and no SLVT.
+
 Timing budgets
 --------------
 
@@ -369,32 +449,30 @@ derived from the tile's width and height, keeps its own.
 Changes after release
 ---------------------
 
-Release 1.1 is the frozen design. Its RTL, bench and flow stay as they
-are, so that ``make`` rebuilds it exactly, and each later change is an ECO:
-patches in ``eco/`` that ``make`` applies to a copy of the sources, and a
-script on the top's final database. The tile is never touched.
+Release 1.1 was frozen, and release 1.2 added ECO 1 on its top as patches
+and an edit script (SLVERR on addresses without a register, and revision 1
+in ``INFO[31:24]``). Release 1.2 stays buildable from its commit, 46ff300,
+and ``runs/eco-1.rst`` is its record.
 
-ECO 1 (release 1.2, revision 1) answers SLVERR on addresses without a
-register and puts the revision in ``INFO[31:24]`` (:doc:`interface`,
-section Registers). Bit 1 of each response becomes a scan flop on
-``axi_clk``, reset by ``s_axi_aresetn`` and loaded at its channel's
-handshake edge, and the read data bit 24 takes the revision term. The
-change is made as follows:
+Release 2.0 is the next full-layer revision. Its sources hold ECO 1's
+change, and both levels are laid out again with spare cells (section Spare
+cells). Besides ECO 1, the RTL changes in one place only: the revision in
+``INFO[31:24]`` comes from ``cpr_revision`` (instance ``u_revision``)
+beside the slave, whose tie cells a metal change can set
+(:doc:`interface`, section Revisions). The slave reads it on a new input,
+``revision``, and the top takes the number as its parameter ``REVISION``.
+The tile's RTL is release 1.2's file for file.
 
-* ``flow/eco1/edit.tcl`` adds the 22 cells of the change by hand: the two
-  flops, nine gates for each flop's address decode, load, reset and
-  output, and two for the revision bit. The tie cells of the two response bits go. The
-  new flops take the clock leaf and scan enable of the valid flop whose
-  response they carry.
-* ``flow/eco1/free_sites.tcl`` places each new cell on the run of fillers
-  nearest its anchor that is exactly as wide as the cell, so no start cell
-  moves.
-* ``flow/eco1/scan.tcl`` puts each new flop in chain 9 right behind that
-  valid flop. Chain 9 is the only chain with flops near the slave, and it
-  grows from 799 to 801 flops. The shift length is still set by the tile
-  chains of 4,344 and 4,352 flops.
-* ``flow/eco1/route.tcl`` routes the new and touched nets, then adds hold
-  buffers where the new logic hangs on the AXI input buffers ahead of the
-  release's own hold buffers, and routes again.
+From release 2.0 on, a late fix is made in metal only, on a copy of the
+top's or the tile's final database:
 
-The revision number goes up by one with each ECO that software can see.
+* a revision bit moves from one of its two tie cells to the other;
+* a gate of the change is rewired to a spare of the same function nearby,
+  the old gate's inputs are tied to a tie cell and its output is left open;
+* a spare flop takes the new logic on its data input, as in section Spare
+  cells;
+* the touched nets are routed again incrementally, with every other net's
+  wiring and every cell kept, and sign-off's ``frozen`` check holds
+  ``base_layers``, ``pins`` and ``outline``.
+
+The revision number goes up by one with each change that software can see.
