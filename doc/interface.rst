@@ -460,9 +460,21 @@ Revisions
      - 0x00042105
      - OKAY, reads zero, write ignored
    * - 1
-     - 1.2 (ECO 1)
+     - 1.2 (ECO 1) and 2.0
      - 0x01042105
      - SLVERR, reads zero, write ignored
+
+From release 2.0 on, the revision comes from a field of tie cells beside
+the slave (``u_revision``). Each bit has a tie-high cell
+(``u_revision.g_bit[B].u_high``) and a tie-low cell
+(``u_revision.g_bit[B].u_low``) side by side, and the bit's net hangs on the
+one that gives its value. Both cells stay in the layout whichever one the
+bit uses. To change the revision in metal alone, for every bit that
+changes, move the loads of the bit's net from the output of the one cell
+to the output of the other, leave the first output open, and route the
+touched nets again. No cell is added or moved. In the RTL the number is the
+top's parameter ``REVISION``, so a metal change of the revision goes with a
+change of that parameter, against which the new netlist is proved.
 
 Handshakes
 ~~~~~~~~~~
