@@ -34,7 +34,7 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
 }
 
 # constraints
-# Layout stages read output delays as sign-off does; views take them as given.
+# Layout stages read port delays as sign-off does; views take them as given.
 if {[env_or STAGE ""] ni {"" abstract}} {
     source flow/common/output_references.tcl
 }
