@@ -26,3 +26,9 @@ if {[level_sets REPAIR_REACHABLE]} {
 # repair to the ends that miss their margin. The layout scripts name the
 # variable, not the option.
 set ::hold_repair_options {-hold_missed_only}
+
+# Sign-off's timer takes the inputs of a gate one at a time. This router's
+# timer by default takes inputs that one signal drives as switching
+# together, which read each of the wrap slots' OA222 gates about 4 ps
+# slower than sign-off on the same wires.
+set_joint_inputs 0
