@@ -102,7 +102,7 @@ RUN_STAGE := flow/common/run_stage.tcl flow/common/open_design.tcl flow/common/o
   flow/common/stage_wires.tcl $(PNR_HOOK)
 
 .PHONY: all synth floorplan pins scan_swap global_place scan_stitch place cts global_route \
-  route fill gds abstract check check-selftest picture route-picture gds-picture signoff-early signoff-level versions \
+  route fill gds abstract check check-selftest check-final picture route-picture gds-picture signoff-early signoff-level versions \
   clean FORCE
 all: place abstract check
 
@@ -226,6 +226,11 @@ check: $(CHECK_DEF)
 
 check-selftest: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py --selftest $(CHECK_ARGS)
+
+# The same check on the filled layout, which shows that the tree builder,
+# routing, repair and fill kept the spares and the revision field.
+check-final: $(OUT)/fill/fill.odb
+	python3 scripts/check_floorplan.py $(subst $(CHECK_DEF),$(OUT)/fill/fill.def,$(CHECK_ARGS))
 
 # placement picture, flops coloured by group
 PICTURE_FILE := $(OUT)/place/place.png

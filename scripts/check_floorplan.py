@@ -149,7 +149,9 @@ def read_def(path):
     design["nets"] = {}
     for statement in statements(section(text, "NETS")):
         name = unescape(statement.split()[1])
-        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # Connections come before the first option, ahead of any routed wire's points.
+        head = statement.split(" + ")[0]
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
         design["nets"][name] = {"pins": connections, "layers": layers}
 
@@ -551,10 +553,6 @@ def check_spare_cells(design, clusters, directions, mix_text, failures):
                         frontier.append(out)
         return found
 
-    def ends_at_scan_out(net):
-        return any(inst == "PIN" and pin.startswith("scan_out")
-                   for current in fan_out(net) for inst, pin in nets.get(current, {"pins": []})["pins"])
-
     enable = fan_out(net_of[("PIN", "scan_en")]) if ("PIN", "scan_en") in net_of else set()
 
     # tie nets
@@ -598,13 +596,19 @@ def check_spare_cells(design, clusters, directions, mix_text, failures):
                 if scan_out is None or len(nets[scan_out]["pins"]) < 2:
                     failures.append(("spares", f"{name} QN drives nothing, off the scan chains"))
                     continue
-                for inst, pin in nets[scan_out]["pins"]:
-                    reader = master_of(inst)
-                    if ((inst, pin) == (name, "QN") or pin == "SI" and reader.startswith("SDF")
-                            or pin == "D" and reader.startswith("DLL")
-                            or pin == "A" and reader.startswith("BUF") and ends_at_scan_out(net_of.get((inst, "Y")))):
-                        continue
-                    failures.append(("spares", f"{name} QN reaches {inst} {pin}, off the scan chain"))
+                # Hold buffers may stand on a chain link after the tree.
+                links = [(scan_out, (name, "QN"))]
+                while links:
+                    link, source = links.pop()
+                    for inst, pin in nets[link]["pins"]:
+                        reader = master_of(inst)
+                        if ((inst, pin) == source or inst == "PIN" and pin.startswith("scan_out")
+                                or pin == "SI" and reader.startswith("SDF") or pin == "D" and reader.startswith("DLL")):
+                            continue
+                        if pin == "A" and reader.startswith("BUF") and net_of.get((inst, "Y")):
+                            links.append((net_of[(inst, "Y")], (inst, "Y")))
+                            continue
+                        failures.append(("spares", f"{name} QN reaches {inst} {pin}, off the scan chain"))
                 continue
             for pin, way in directions[master].items():
                 net = net_of.get((name, pin))
