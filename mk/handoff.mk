@@ -30,7 +30,8 @@ VIEW_LEF := $(VIEW_DIR)/$(TOP).lef
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEW_SDC := $(VIEW_DIR)/$(basename $(notdir $(SDC_FUNC))).views.sdc
 
-.PHONY: handoff handoff-all handoff-selftest handoff-level handoff-spef check-tile-models check-tile-models-selftest
+.PHONY: handoff handoff-all handoff-selftest handoff-level handoff-spef handoff-sdc handoff-timing handoff-timing-selftest \
+  level-handoff-timing level-handoff-timing-selftest check-tile-models check-tile-models-selftest
 
 # The digest names its files in the recipe rather than as prerequisites,
 # so that make never looks at the rules of the layout stages behind them.
@@ -57,6 +58,67 @@ $(SPEF_FILES) &: $(SPEF_DIR)/inputs.sha
 	@for file in $(SPEF_FILES); do test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
 
 handoff-spef: $(SPEF_FILES)
+
+# stand-alone constraints
+# Each mode's constraints are read on the final layout with its parasitics,
+# one corner a session as sign-off reads them, and written back with every
+# port delay's reference pin named. They then need neither the helper file
+# nor the timer that resolved them. The pin is the register nearest the
+# mean clock arrival at that corner, so each corner has its own file. The
+# source constraints are read in sign-off's mode, with scan_en held low.
+# The router's timer is not used here: its copy of the helper took the
+# register file's clock pin as the reference of clk at the top.
+HANDOFF_MODES := func shift
+HANDOFF_SOURCE_func := $(SDC_FUNC)
+HANDOFF_SOURCE_shift := $(SDC_SHIFT)
+HANDOFF_SDC_DIR := $(HANDOFF_WORK)/sdc
+HANDOFF_SDC_CORNERS := ss tt ff
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(HANDOFF_SDC_DIR)/$(TOP).$(mode).$(corner).sdc))
+HANDOFF_WRITER = openroad -threads $(THREADS) -no_splash -exit
+FINAL_DEF := $(OUT)/$(FINAL_STAGE)/$(FINAL_STAGE).def
+
+# mended clock gate views
+# The kit's clock gates give the falling arc from CLK a condition that,
+# once scan_en is held high, disables the default arc. No rising edge then
+# passes an open gate, and in the shift mode the registers behind the gates
+# are left unclocked and out of the mean arrival. The constraints are
+# written and timed on copies of the sequential views without that
+# condition, as sign-off times them.
+KIT_MENDED_DIR := $(BUILD_ROOT)/kit_mended
+mended_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(KIT_MENDED_DIR)/$(notdir $(lib)),$(lib)))
+GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+
+$(KIT_MENDED_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed '/timing_type : combinational_fall;/{n;/^ *$(GATE_CONDITION)$$/d;}' $< > $@.new
+	@before=$$(grep -c '$(GATE_CONDITION)' $<); after=$$(grep -c '$(GATE_CONDITION)' $@.new); \
+	  if [ $$after -ge $$before ]; then echo "handoff: no clock gate condition taken out of $<"; rm $@.new; exit 1; fi; \
+	  echo "mended: $(notdir $@), $$((before - after)) clock gate conditions taken out"
+	@mv $@.new $@
+
+# A level with blocks has no typical macro list, so it takes the typical
+# views of the blocks beside the register file's only view.
+HANDOFF_LIBS_SS = $(call mended_libs,$(LIBS_SS))
+HANDOFF_LIBS_FF = $(call mended_libs,$(LIBS_FF))
+HANDOFF_LIBS_TT = $(call mended_libs,$(call corner_libs,TT)) $(or $(MACRO_LIBS_TT),$(subst _ss.lib,_tt.lib,$(MACRO_LIBS_SS)))
+
+$(HANDOFF_SDC_DIR)/inputs.sha: FORCE | $(SPEF_FILES) $(filter $(KIT_MENDED_DIR)/%,$(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_TT) $(HANDOFF_LIBS_FF))
+	$(call handoff_digest,$(FINAL_DB) $(FINAL_DEF) flow/common/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	  $(SPEF_FILES) $(LEFS) $(sort $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_TT) $(HANDOFF_LIBS_FF)))
+
+$(HANDOFF_SDCS) &: $(HANDOFF_SDC_DIR)/inputs.sha
+	@echo "stand-alone constraints: $(TOP)"
+	@rm -f $(HANDOFF_SDCS)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	  HANDOFF_MODE=$(mode) HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCE_$(mode)) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(TOP).$(mode).$(corner).sdc \
+	    HANDOFF_DB=$(FINAL_DEF) HANDOFF_SPEF=$(SPEF_DIR)/$(TOP)_$(corner).spef HANDOFF_CORNERS=$(corner) \
+	    HANDOFF_LIBS_SS="$(HANDOFF_LIBS_SS)" HANDOFF_LIBS_TT="$(HANDOFF_LIBS_TT)" HANDOFF_LIBS_FF="$(HANDOFF_LIBS_FF)" \
+	    $(HANDOFF_WRITER) flow/common/handoff_sdc.tcl \
+	    > $(HANDOFF_SDC_DIR)/$(mode)_$(corner).log 2>&1 || { tail -20 $(HANDOFF_SDC_DIR)/$(mode)_$(corner).log; exit 1; };))
+	@for file in $(HANDOFF_SDCS); do test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
+
+handoff-sdc: $(HANDOFF_SDCS)
 
 # Layout and timing views of a level that no parent places, one corner
 # per session. The abstract script writes the LEF in the SS session.
@@ -91,11 +153,11 @@ handoff_views = \
   view|lef|lef/$(TOP).lef|$(VIEW_LEF) \
   $(foreach corner,$(VIEW_CORNERS),view|lib|lib/$(TOP)_$(corner).lib|$(VIEW_DIR)/$(TOP)_$(corner).lib) \
   $(foreach corner,$(SPEF_CORNERS),view|spef|spef/$(TOP)_$(corner).spef|$(SPEF_DIR)/$(TOP)_$(corner).spef) \
-  view|sdc|sdc/$(notdir $(SDC_FUNC))|$(SDC_FUNC) \
-  view|sdc|sdc/$(notdir $(SDC_SHIFT))|$(SDC_SHIFT) \
+  $(foreach file,$(HANDOFF_SDCS),view|sdc|sdc/$(notdir $(file))|$(file)) \
   $(foreach corner,$(VIEW_CORNERS),liberty|lib/$(TOP)_$(corner).lib|$(TOP)|$(corner)|$(notdir $(VIEW_DB))) \
   views_sdc|$(VIEW_SDC) \
   fresh|$(dir $(GDS_FILE))inputs.sha|$(FINAL_DB) \
+  fresh|$(HANDOFF_SDC_DIR)/inputs.sha|$(FINAL_DB) \
   $(foreach file,$(MACRO_GDS),fresh|$(dir $(GDS_FILE))inputs.sha|$(file)) \
   $(foreach file,$(sort $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF)),fresh|$(OUT)/$(FINAL_STAGE)/inputs.sha|$(file)) \
   $(if $(filter $(LEVEL),$(PLACED_LEVELS)),fresh|$(OUT)/abstract/inputs.sha|$(ABSTRACT_DB)) \
@@ -104,7 +166,7 @@ handoff_views = \
   $(foreach cell,$(GDS_ALLOW_EMPTY),gds_empty|gds/$(TOP).gds|$(cell)) \
   $(foreach lef,$(LEFS),cells|$(lef))
 
-handoff-level: $(SPEF_FILES) $(if $(filter $(LEVEL),$(PLACED_LEVELS)),,$(VIEW_LEF) $(VIEW_LIBS))
+handoff-level: $(SPEF_FILES) $(HANDOFF_SDCS) $(if $(filter $(LEVEL),$(PLACED_LEVELS)),,$(VIEW_LEF) $(VIEW_LIBS))
 	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $(HANDOFF_LIST).new
 	@echo "level $(LEVEL) $(TOP)" > $(HANDOFF_LIST).new
@@ -132,6 +194,49 @@ handoff-all: handoff
 handoff-selftest:
 	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
 	@$(call run_check,$(CHECKS_DIR)/handoff_selftest.txt,$(HANDOFF_GATHER) --selftest $(CHECKS_DIR)/handoff_selftest)
+
+# timing of the hand-off views
+# Each level's netlist, SPEF and stand-alone constraints are timed at every
+# corner of sign-off in fresh sessions, with the kit's cells and the
+# handed-off Liberty of the blocks, and the worst setup and hold slack of
+# each mode and corner must agree with the level's whole sign-off run. The
+# router's own timer is not used, because it reads output delays against a
+# reference pin about 20 ps worse than sign-off (tools/README.rst, Timing
+# in the router). Each run is timed twice: on sign-off's own parasitics of the layout,
+# where only the reference registers can differ (about 1 ps on the tile),
+# and on the handed-off SPEF. The router's extraction, which that SPEF
+# comes from, reads the tile's shift setup at SS 9.5 ps better than
+# sign-off's and the top's clk to axi_clk crossings 5.6 ps better, so the
+# second tolerance, HANDOFF_SPEF_TOLERANCE, is wider.
+HANDOFF_TIMER := sta -no_splash -exit
+HANDOFF_SLACK_TOLERANCE := 2
+HANDOFF_SPEF_TOLERANCE := 10
+HANDOFF_TIMING_DIR := $(CHECKS_DIR)/handoff_timing
+handoff_timing_libs = $(call mended_libs,$(call corner_libs,$(1))) $(foreach block,$(BLACKBOXES),$(HANDOFF_DIR)/lib/$(block)_$(2).lib) \
+  $(filter-out $(foreach block,$(BLACKBOXES),%/$(block)_ss.lib),$(MACRO_LIBS_SS))
+HANDOFF_TIMING_ARGS = --top $(TOP) --handoff $(HANDOFF_DIR) --signoff $(OUT)/signoff_full \
+  --libs ss="$(call handoff_timing_libs,SS,ss)" --libs tt="$(call handoff_timing_libs,TT,tt)" \
+  --libs ff="$(call handoff_timing_libs,FF,ff)" --modes "$(HANDOFF_MODES)" --timer "$(HANDOFF_TIMER)" \
+  --tolerance $(HANDOFF_SLACK_TOLERANCE) --spef-tolerance $(HANDOFF_SPEF_TOLERANCE) \
+  --jobs $(THREADS) --work $(HANDOFF_TIMING_DIR)/$(LEVEL)
+
+handoff-timing:
+	+@failed=""; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call run_step,level-handoff-timing LEVEL=$(level));) \
+	$(call report_steps,hand-off timing)
+
+handoff-timing-selftest:
+	+@failed=""; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call run_step,level-handoff-timing-selftest LEVEL=$(level));) \
+	$(call report_steps,hand-off timing self-test)
+
+HANDOFF_MENDED_LIBS = $(filter $(KIT_MENDED_DIR)/%,$(call mended_libs,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)))
+
+level-handoff-timing: $(HANDOFF_MENDED_LIBS)
+	@$(call run_check,$(HANDOFF_TIMING_DIR)/$(LEVEL).txt,python3 scripts/handoff_timing.py $(HANDOFF_TIMING_ARGS))
+
+level-handoff-timing-selftest: $(HANDOFF_MENDED_LIBS)
+	@$(call run_check,$(HANDOFF_TIMING_DIR)/$(LEVEL)_selftest.txt,python3 scripts/handoff_timing.py --selftest $(HANDOFF_TIMING_ARGS))
 
 # tile timing models against flat timing
 # The routed tile is timed at each corner on the parasitics that it hands

@@ -78,6 +78,24 @@ def check_sources(levels, problems):
                 problems.append(f"{level}: {counts[view]} {view} views listed, {least} expected")
 
 
+def check_constraints(levels, problems):
+    """Each SDC view must stand alone, with no file or helper procedure of its own."""
+    print("constraints")
+    for (level, _), lines in levels:
+        names = []
+        for kind, fields in lines:
+            if kind != "view" or fields[0] != "sdc":
+                continue
+            text = (ROOT / fields[2]).read_text()
+            found = [name for name, pattern in (("source", r"^\s*source\b"), ("at_mean_arrival", r"\bat_mean_arrival\b"),
+                                                ("proc", r"^\s*proc\b")) if re.search(pattern, text, re.M)]
+            if found:
+                problems.append(f"{level}: {fields[2]} does not stand alone, it uses {', '.join(found)}")
+            else:
+                names.append(fields[1])
+        print(f"  {level}: {len(names)} SDC views stand alone")
+
+
 def check_fresh(levels, problems):
     """Each stage digest must hold the present content of the file named with it."""
     print("views against the stages they were built from")
@@ -248,6 +266,11 @@ def selftest(levels, work):
             fields[2] = str(empty)
         return fields
 
+    def helper_constraints(level, kind, fields):
+        if kind == "view" and fields[0] == "sdc" and fields[1].endswith(".func.ss.sdc"):
+            fields[2] = f"constraints/{Path(fields[1]).name.split('.')[0]}.func.sdc"
+        return fields
+
     def stale_database(level, kind, fields):
         if kind == "fresh" and fields[1].endswith("fill.odb"):
             digest = work / f"stale_{level}.sha"
@@ -267,6 +290,8 @@ def selftest(levels, work):
 
     cases = [
         ("empty netlist", lambda copy, problems: check_sources(copy, problems), empty_netlist),
+        ("constraints that need the helper", lambda copy, problems: check_constraints(copy, problems),
+         helper_constraints),
         ("stale database", lambda copy, problems: check_fresh(copy, problems), stale_database),
         ("model of the wrong corner", lambda copy, problems: check_liberty(copy, problems), wrong_corner),
         ("block netlist given twice", lambda copy, problems: write_flat(work, copy, problems), clashing_modules),
@@ -315,6 +340,7 @@ def main():
         check_sources(levels, problems)
         if problems:
             raise CheckError("views are missing")
+        check_constraints(levels, problems)
         check_fresh(levels, problems)
         check_liberty(levels, problems)
 
