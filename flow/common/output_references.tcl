@@ -1,26 +1,15 @@
 # Port delays against a reference pin
 
-# Sign-off's timer takes the reference pin of an output delay on the side
-# of the check, late for setup and early for hold, as it does for an input
-# delay. The router's timer takes it on the capture side, early for setup
-# and late for hold, so it reads every such output path worse by the 5%
-# derates' spread at the reference pin (about 20 ps at SS in the tile and
-# 30 ps at FF in the top). The layout stages therefore shift each of these
-# output delays by that spread, measured at the pin: -max at the slow
-# corner, where setup binds, and -min at the fast one, where hold binds.
-# The other corner is then read off by the difference of the two spreads,
-# pessimistic for hold at SS and optimistic for setup at FF, where the
-# output paths have over 150 ps of slack.
-
-# Sign-off's timer also reads the constraints with one corner loaded and
-# the layout's wires annotated, so at_mean_arrival gives each corner the
-# register nearest that corner's mean on those wires. The router's copy
-# of the helper ranks once, as the constraints are read before any wires,
-# and keeps one register for all corners. Its pin lay 2.3 ps early at SS
-# on the released tile's routed wires, which read the wrap slots' ends
-# 3 ps better than sign-off. The layout stages therefore choose the pin
-# here, again after every estimate or extraction: -max delays count from
-# the slow corner's pin and -min delays from the fast corner's, as above.
+# Sign-off's timer reads the constraints with one corner loaded and the
+# layout's wires annotated, so at_mean_arrival gives each corner the
+# register nearest that corner's mean on those wires, and it takes the
+# pin's arrival on the side of the check, late for setup and early for
+# hold, at inputs and outputs alike. The router's copy of the helper
+# ranks once, before any wires, and its timer takes an output's pin on
+# the capture side. So the layout stages choose the pins here, again
+# after every estimate or extraction: -max delays from the slow corner's
+# pin, where setup binds, and -min delays from the fast corner's, where
+# hold binds.
 namespace eval ::port_references {
     variable calls {}
     variable means {}
@@ -146,18 +135,16 @@ if {[lsearch -exact [trace info execution source] {leave ::port_references::repl
     trace add execution source leave ::port_references::replace_helper
 }
 
-# Late minus early arrival of the clock's rising edge at the pin.
-proc ::port_references::spread {clock pin side} {
-    set found [arrivals $clock $pin [scene $side]]
-    if {![dict exists $found {rise rise}]} {
-        error "port references: no rising [get_name $clock] arrival at [get_full_name $pin]"
-    }
-    lassign [dict get $found {rise rise}] early late
-    expr {$late - $early}
-}
-
-# Set one recorded delay from its side's pin, an output delay shifted by
-# the spread there.
+# Set one recorded delay from its side's pin. Sign-off's timer gives a
+# path to an output no reconvergence credit between the reference pin's
+# clock path and the launching register's, where the router's timer does
+# (13 ps on a block_sum register's path to a wrap output in the tile).
+# So a -max output delay is set against the ideal edge, moved by the
+# slow corner pin's late arrival; at the fast corner, whose latency is
+# shorter, such paths then read optimistic, and their setup does not
+# bind there. Input delays and -min output delays keep their pin, since a
+# number would track no corner, and an output's -min delay is moved by
+# the pin's spread so that it counts from the early arrival.
 proc ::port_references::apply {command side arguments} {
     set at [expr {[lsearch -exact $arguments -reference_pin] + 1}]
     set reference [lindex $arguments $at]
@@ -167,10 +154,18 @@ proc ::port_references::apply {command side arguments} {
     }
     if {$command eq "set_output_delay"} {
         set clock [get_clocks [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]]
+        set found [arrivals $clock $reference [scene $side]]
+        if {![dict exists $found {rise rise}]} {
+            error "port references: no rising [get_name $clock] arrival at [get_full_name $reference]"
+        }
+        lassign [dict get $found {rise rise}] early late
         set delay [lindex $arguments end-1]
-        set spread [spread $clock $reference $side]
-        set delay [expr {$side eq "-max" ? $delay - $spread : $delay + $spread}]
-        set arguments [lreplace $arguments end-1 end-1 $delay]
+        if {$side eq "-max"} {
+            set offset [sta::time_sta_ui [lindex [$clock waveform] 0]]
+            set arguments [lreplace [lreplace $arguments end-1 end-1 [expr {$delay - ($late - $offset)}]] $at-1 $at]
+        } else {
+            set arguments [lreplace $arguments end-1 end-1 [expr {$delay + $late - $early}]]
+        }
     }
     ${command}_as_given {*}$arguments
 }
@@ -203,8 +198,8 @@ proc ::set_input_delay {args} { ::port_references::record set_input_delay {*}$ar
 proc ::set_output_delay {args} { ::port_references::record set_output_delay {*}$args }
 
 # Choose the pins again and set every recorded delay from them whenever
-# the wires are estimated or extracted, since the wires move the mean,
-# the arrivals and the spread.
+# the wires are estimated or extracted, since the wires move the mean
+# and the arrivals.
 proc align_port_references {} {
     if {![dict size $::port_references::calls]} return
     foreach name [lsort -unique [dict values $::port_references::means]] {
