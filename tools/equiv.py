@@ -2,6 +2,7 @@
 # Equivalence check in eqcheck
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -42,6 +43,8 @@ def parse_arguments():
                         help="off where the RTL derives clocks of its own")
     parser.add_argument("--constants", default="", help="inputs held during the check, as NAME=0 or NAME=1")
     parser.add_argument("--remove-ports", default="", help="outputs left out of both designs")
+    parser.add_argument("--spare-flops", default="spare_c*",
+                        help="spare flops, which the RTL lacks: each becomes a buffer from SI to QN")
     parser.add_argument("--work", required=True, help="working folder, whose in and out folders are emptied first")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="time budget in seconds")
@@ -82,6 +85,30 @@ def remove_ports(text, top, ports):
         replacement = "" if wire_declared else f"{found.group(1)}wire{found.group(2)}{port};"
         text = text[:found.start()] + replacement + text[found.end():]
     return text
+
+
+def bypass_spare_flops(text, pattern):
+    """Replace each spare scan flop by a buffer from its scan input to its output.
+
+    A spare flop's data input is tied and its output reaches only the next
+    scan input, which scan_en at 0 deselects, so it is unobservable in the
+    mode that the check compares. The checker cannot pair it with an RTL
+    register, so it is taken out; its scan link stays as a wire."""
+    cell = re.compile(r"^(\s*)(SDF\w+_ASAP7_75t_(?:L|R|SL))\s+(\S+)\s*\((.*?)\);", re.M | re.S)
+    count = 0
+
+    def replace(found):
+        nonlocal count
+        name = found.group(3).lstrip("\\")
+        if not fnmatch.fnmatchcase(name, pattern):
+            return found.group(0)
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", found.group(4)))
+        if "SI" not in pins or "QN" not in pins:
+            fail(f"spare flop {name} has no SI or QN connection")
+        count += 1
+        return f"{found.group(1)}BUFx2_ASAP7_75t_L {found.group(3)} (.A({pins['SI']}), .Y({pins['QN']}));"
+
+    return cell.sub(replace, text), count
 
 
 def mutate(text):
@@ -219,6 +246,8 @@ def main():
     # netlist copy without the removed ports
     with open(netlist) as handle:
         text = remove_ports(handle.read(), arguments.top, ports)
+    text, spares = bypass_spare_flops(text, arguments.spare_flops)
+    say(f"{spares} spare flops matching {arguments.spare_flops} taken out as scan links")
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(text)
     say(f"netlist {netlist}, without {' '.join(ports) or 'no port'}")
