@@ -337,20 +337,28 @@ tiles) and puts the cluster's cells on the free sites nearest it, fixed
 there, so that placement, repair, the clock tree builder and fill work
 around them. The cells are named ``spare_cNN_I`` (cluster ``NN``), and the
 cluster's tie nets ``spare_cNN_low`` and ``spare_cNN_high``. The inputs of
-every spare gate are tied, NOR and OAI inputs high and the others low, so
-each tie cell drives about half of the cluster's 25 inputs. Gate outputs
+every spare gate are tied, NOR and OAI inputs high and the others low, and
+the flops' data inputs low, so the tie-low cell drives 17 of the cluster's
+25 tied inputs and the tie-high cell 8. Gate outputs
 are left open. Spare gates and tie nets are marked so that repair neither
 sizes, buffers nor removes them, and the tie fan-out repair leaves them.
 
-The spare flops are scan flops with their data input tied low. Each takes
-its clock from the tree at build time, like any other register (in the
-tile ``clk``, at the top the clock of the unit that its cluster serves:
-``axi_clk`` beside the slave, ``clk`` elsewhere), and its scan enable, and
-the scan stitch puts it on a chain by place like the design's own flops.
-The flops are therefore on the chains, and the full-scan check counts them.
-A metal-only change that uses a spare flop moves only its data input from
-the tie net to the new logic and takes its output from the chain link that
-``QN`` already drives, so its clock and its scan path need no change.
+The spare flops are scan flops with their data input tied low. Each is
+clocked from the tree at build time, like any other register: in the tile
+by the tree builder on ``clk``, and at the top from the nearest leaf of
+the clock of the unit that its cluster serves (``axi_clk`` beside the
+slave, ``clk`` elsewhere). The top holds their clock pins back from the
+tree builder and hangs them on that leaf afterwards, because the clusters
+in the east column and the strips stand where no other register of their
+clock is, and the builder reached them with branches of their own. Each
+also takes the scan enable, and the scan stitch puts it on a chain by
+place like the design's own flops, so the spare flops are on the chains
+and the full-scan check counts them. A metal-only change that uses a
+spare flop moves only its data input from the tie net to the new logic
+and takes its output from the chain link that ``QN`` already drives (ahead
+of any hold buffer there), so its clock and its scan path need no change.
+``QN`` is inverted, and a spare inverter gives ``Q`` where the function
+needs it.
 
 The spares count into every figure: the cell counts, the utilization,
 the hold-buffer and SLVT shares, and power. The floorplan check holds
@@ -476,3 +484,7 @@ top's or the tile's final database:
   ``base_layers``, ``pins`` and ``outline``.
 
 The revision number goes up by one with each change that software can see.
+A revision moved in metal comes with patches in ``eco/`` of the top's
+``REVISION`` parameter, of the model's revision and of the bench's
+``REVISION_SPEC``, which the locked bench holds at 0x01; the new netlist
+is proved against the patched RTL, as ``make metal-trial`` does at 0x02.

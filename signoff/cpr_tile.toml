@@ -103,6 +103,3 @@ output_pct = [0.0, 20.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-[[timing.offset]]
-name = ["u_exchange.*", "u_unwrap.previous21*"]
-reason = "the wrap slots' registers whose bound from the slot ports misses the setup margin after the tree get a clock buffer of their own, about 20 ps late at SS (flow/cpr_tile/cts.tcl). The bound counts from the mean arrival, so they gain that time, and their outputs keep at least 20 ps"

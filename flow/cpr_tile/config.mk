@@ -30,6 +30,7 @@
 
 TOP := cpr_tile
 FLOW_DIR := flow/cpr_tile
+export FLOW_DIR
 
 RTL_FILES := rtl/cpr_pkg.sv rtl/clock_gate.sv rtl/cpr_booth_code.sv rtl/cpr_booth_rows.sv \
   rtl/cpr_adder_tree.sv rtl/cpr_lane.sv rtl/cpr_block_sum.sv rtl/cpr_exchange.sv rtl/cpr_window.sv \
@@ -78,7 +79,7 @@ SCAN_STITCH_SCRIPTS := flow/common/spares.tcl flow/common/scan_stitch.tcl
 PLACE_SCRIPTS := $(FLOW_DIR)/place.tcl
 CTS_SCRIPTS := $(FLOW_DIR)/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl
-ROUTE_SCRIPTS := $(FLOW_DIR)/route.tcl $(ROUTED_REPAIR) flow/common/route_report.tcl
+ROUTE_SCRIPTS := $(FLOW_DIR)/route.tcl $(ROUTED_REPAIR) $(FLOW_DIR)/late_clock.tcl flow/common/route_report.tcl
 FILL_SCRIPTS := $(FLOW_DIR)/fill.tcl flow/common/route_report.tcl
 ABSTRACT_FROM := route
 
@@ -101,6 +102,15 @@ SPARE_REACH := 15
 # share is nearer its limit, pads fewer of the paths into the tiles.
 REPAIR_REACHABLE := 1
 SETUP_MARGIN := 5
+
+# Timed as sign-off times them, the wrap slots came out 2 to 8 ps short:
+# placement split the two OA222 levels before the exchange registers, or
+# pulled a slot's OR gate off its straight path toward the register of the
+# tile's own word. Placement therefore works against a slot bound and slot
+# output delays this much tighter, and the ends that stay short after the
+# routed repair get a late clock (flow/cpr_tile/late_clock.tcl).
+WRAP_MARGIN := 8
+LEVEL_INPUTS := $(FLOW_DIR)/wrap_margin.tcl
 HOLD_MARGIN := 15
 
 # placement picture

@@ -1,5 +1,7 @@
 # cpr_tile placement repair and detailed placement
 
+source $::env(FLOW_DIR)/wrap_margin.tcl
+
 # port buffers
 # Every port that switches gets its own buffer beside the pin.
 buffer_ports -inputs -outputs
