@@ -125,9 +125,12 @@ INPUT_CLOCK_EARLY := 40
 
 # repair
 # Hold is repaired to HOLD_MARGIN ps at global routing and again, on the
-# ends under it, after detailed routing. Sign-off's own extraction read the
-# symbol inputs up to 8 ps worse than the router's at a margin of 2.
-HOLD_MARGIN := 10
+# ends under it, after detailed routing. With the layout stages timing the
+# ports as sign-off does, sign-off read 8.75 ps of hold where the flow
+# read 10.11 ps at a margin of 10, and the hold buffers then took 7.99% of
+# the cell area, over the 7% allowed. A margin of 5 keeps sign-off's hold
+# above 3 ps.
+HOLD_MARGIN := 5
 
 export WEST_COLUMN EAST_COLUMN SOUTH_STRIP NORTH_STRIP TILE_CHANNEL TILE_CHANNEL_MAX
 export SRAM_MASTER SRAM_GAP SRAM_KEEPOUT M7_STRAP_WIDTH M7_STRAP_PITCH FEED_PITCH
@@ -140,9 +143,9 @@ SCAN_SWAP_SCRIPTS := flow/common/scan_swap.tcl
 GLOBAL_PLACE_SCRIPTS := $(FLOW_DIR)/global_place.tcl
 SCAN_STITCH_SCRIPTS := flow/common/spares.tcl $(FLOW_DIR)/revision.tcl flow/common/scan_stitch.tcl
 PLACE_SCRIPTS := $(FLOW_DIR)/place.tcl
-CTS_SCRIPTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/input_report.tcl
-GLOBAL_ROUTE_SCRIPTS := $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/input_report.tcl
-ROUTE_SCRIPTS := $(FLOW_DIR)/route.tcl flow/common/route_report.tcl
+CTS_SCRIPTS := $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/input_report.tcl
+GLOBAL_ROUTE_SCRIPTS := $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/input_report.tcl
+ROUTE_SCRIPTS := $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/route.tcl flow/common/route_report.tcl
 FILL_SCRIPTS := $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/input_report.tcl flow/common/route_report.tcl
 ABSTRACT_FROM := place
 

@@ -57,10 +57,46 @@ foreach inst [$block getInsts] {
 if {![llength $input_registers]} { error "cts: no register matches $::env(INPUT_REGISTERS)" }
 puts "cts: [llength $input_registers] symbol input register clock pins held back"
 
+# spare flops
+# Some spare clusters stand where no other register of their clock is, and
+# the tree builder reached them with branches of their own, which made the
+# whole tree deeper. Their clock pins are held back and hung on the
+# nearest leaf of their own clock once the tree stands.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_c* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lappend spare_flops $inst [on_axi_clock $inst]
+    [$inst findITerm CLK] disconnect
+}
+puts "cts: [expr {[llength $spare_flops] / 2}] spare flop clock pins held back"
+
 # tree
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf BUFx16f_ASAP7_75t_L \
     -max_skew 25 -max_sink_slew 50
 set_propagated_clock [all_clocks]
+
+# Leaf buffers of each clock that drive the design's own flops.
+set spare_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_c* [$inst getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} continue
+    set driver [driver_of $clock_net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    dict set spare_leaves [$clock_net getName] [list {*}[centre [[$driver getInst] getBBox]] $clock_net [on_axi_clock $inst]]
+}
+foreach {inst axi} $spare_flops {
+    lassign [centre [$inst getBBox]] x y
+    set nearest ""
+    dict for {name leaf} $spare_leaves {
+        lassign $leaf leaf_x leaf_y net leaf_axi
+        if {$leaf_axi != $axi} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
+    }
+    if {$nearest eq ""} { error "cts: no leaf of the clock of [$inst getName]" }
+    [$inst findITerm CLK] connect [lindex $nearest 1]
+}
 
 # Core clock leaf buffers, each with the net that feeds its parent buffer.
 # The AXI registers sit behind the clock mux and are left out.
@@ -339,7 +375,7 @@ foreach blockage [$block getBlockages] {
 # repair
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 0 {*}$::hold_repair_options
+repair_hold 0
 detailed_placement
 check_placement -verbose
 

@@ -10,7 +10,7 @@ global_route -congestion_report_file [file dirname $::env(STAGE_OUTPUT)]/congest
 # repair on routed estimates
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
+repair_hold $::env(HOLD_MARGIN)
 
 # scan shift hold
 # In shift the clock mux feeds the AXI registers from clk, a clock path that
@@ -27,7 +27,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "dire
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_false_path -hold -to $other_ends
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
+repair_hold $::env(HOLD_MARGIN)
 unset_path_exceptions -hold -to $other_ends
 set_case_analysis 0 [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]

@@ -35,7 +35,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
     global_route -start_incremental
     repair_timing -setup
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
+    repair_hold $::env(HOLD_MARGIN)
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
