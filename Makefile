@@ -11,7 +11,8 @@ LEVEL_SETTINGS := TOP OUT LEFS LIBS_SS LIBS_FF LIBS_TT TAP_CELL PLACE_SITE \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PLACE_DENSITY \
   SCAN_CHAINS CLOCK_BUFFERS SDC_FUNC SDC_SHIFT \
   FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE SETUP_MARGIN HOLD_MARGIN \
-  SPARE_GRID SPARE_UNITS SPARE_UNIT_CLUSTERS SPARE_STRIPS SPARE_ROW_MASTER SPARE_CLOCK_PORT MACRO_KEEPOUT
+  SPARE_GRID SPARE_UNITS SPARE_UNIT_CLUSTERS SPARE_STRIPS SPARE_ROW_MASTER SPARE_CLOCK_PORT MACRO_KEEPOUT \
+  WRAP_MARGIN FLOW_DIR LEVEL_INPUTS
 $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting))),$(eval undefine $(setting))))
 
 include tools/tools.mk
@@ -79,7 +80,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PLACE_DENSITY
 export SCAN_CHAINS CLOCK_BUFFERS SDC_FUNC SDC_SHIFT THREADS
 export FLOW_DONT_USE FILL_CELLS REPAIR_REACHABLE SETUP_MARGIN HOLD_MARGIN
 export SPARE_MIX SPARE_FLAVOUR SPARE_GRID SPARE_UNITS SPARE_UNIT_CLUSTERS SPARE_STRIPS SPARE_ROW_MASTER
-export SPARE_CLOCK_PORT MACRO_KEEPOUT
+export SPARE_CLOCK_PORT MACRO_KEEPOUT WRAP_MARGIN
 
 # Settings that every stage digest records beside the files.
 DIGEST_SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) DIE=$(DIE_WIDTH)x$(DIE_HEIGHT) \
@@ -97,7 +98,7 @@ define write_digest
 endef
 
 # A macro's views count as inputs of every stage, so new tile views redo the top.
-COMMON_INPUTS := Makefile tools/tools.mk $(LEVEL_CONFIG) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
+COMMON_INPUTS := Makefile tools/tools.mk $(LEVEL_CONFIG) $(LEVEL_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
 RUN_STAGE := flow/common/run_stage.tcl flow/common/open_design.tcl flow/common/output_references.tcl \
   flow/common/stage_wires.tcl $(PNR_HOOK)
 
@@ -202,7 +203,7 @@ $(OUT)/abstract/inputs.sha: FORCE $(ABSTRACT_DB) $(ABSTRACT_SCRIPT) flow/common/
 $(OUT)/abstract/$(TOP).lef: $(OUT)/abstract/inputs.sha
 	@echo "abstract: $(TOP)"
 	@for corner in ss tt ff; do \
-	  STAGE=abstract STAGE_INPUT=$(ABSTRACT_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(SDC_FUNC) \
+	  STAGE=abstract STAGE_HOOK=$(PNR_HOOK) STAGE_INPUT=$(ABSTRACT_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(SDC_FUNC) \
 	    ABSTRACT_DIR=$(OUT)/abstract STAGE_WIRES=$(call stage_wires,$(ABSTRACT_FROM)) \
 	    CLOCK_TREE_BUILT=$(if $(filter cts global_route route fill,$(ABSTRACT_FROM)),1,0) \
 	    $(PNR) $(PNR_LOG) $(OUT)/abstract/$$corner.log $(ABSTRACT_SCRIPT) \
@@ -230,7 +231,7 @@ check-selftest: $(CHECK_DEF)
 # The same check on the filled layout, which shows that the tree builder,
 # routing, repair and fill kept the spares and the revision field.
 check-final: $(OUT)/fill/fill.odb
-	python3 scripts/check_floorplan.py $(subst $(CHECK_DEF),$(OUT)/fill/fill.def,$(CHECK_ARGS))
+	python3 scripts/check_floorplan.py --final $(subst $(CHECK_DEF),$(OUT)/fill/fill.def,$(CHECK_ARGS))
 
 # placement picture, flops coloured by group
 PICTURE_FILE := $(OUT)/place/place.png

@@ -131,7 +131,7 @@ $(VIEW_LEF) $(VIEW_LIBS) &: $(VIEW_DIR)/inputs.sha
 	@echo "layout and timing views: $(TOP)"
 	@rm -f $(VIEW_LEF) $(VIEW_LIBS)
 	@for corner in $(VIEW_CORNERS); do \
-	  STAGE=abstract STAGE_INPUT=$(FINAL_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(SDC_FUNC) ABSTRACT_DIR=$(VIEW_DIR) \
+	  STAGE=abstract STAGE_HOOK=$(PNR_HOOK) STAGE_INPUT=$(FINAL_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(SDC_FUNC) ABSTRACT_DIR=$(VIEW_DIR) \
 	    STAGE_WIRES=extracted CLOCK_TREE_BUILT=1 \
 	    $(PNR) $(PNR_LOG) $(VIEW_DIR)/$$corner.log $(ABSTRACT_SCRIPT) \
 	    > $(VIEW_DIR)/stdout_$$corner.log 2>&1 || { tail -30 $(VIEW_DIR)/$$corner.log; exit 1; }; \

@@ -807,8 +807,14 @@ def run_checks(args, def_path):
     design = read_def(def_path)
     steps = [
         ("outline", lambda: check_outline(design, settings, failures)),
-        ("utilization", lambda: check_utilization(design, sizes, sites, classes, args.util_target, args.util_tolerance, failures)),
     ]
+    # Utilization is the floorplan's figure; repair, the tree and hold
+    # buffers raise it afterwards, so the filled layout is not held to it.
+    if args.final:
+        print("check utilization: not judged on the filled layout")
+    else:
+        steps.append(("utilization", lambda: check_utilization(design, sizes, sites, classes, args.util_target,
+                                                                 args.util_tolerance, failures)))
     for name, step in steps:
         print(f"check {name}")
         step()
@@ -947,6 +953,7 @@ def main():
     parser.add_argument("--macro-orients", default="N FN S FS")
     parser.add_argument("--spare-mix", default="", help="cluster mix, such as INVx2:2 BUFx2:1")
     parser.add_argument("--revision", default="", help="instance of the revision field")
+    parser.add_argument("--final", action="store_true", help="the layout is filled: leave out utilization")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     try:
@@ -960,6 +967,8 @@ def main():
         print(f"FAIL {kind}: {message}")
     kinds = {"outline", "utilization", "keepouts", "macros", "flavours", "pins", "offsets", "chains", "layers"}
     kinds |= {kind for kind, given in (("spares", args.spare_mix), ("revision", args.revision)) if given}
+    if args.final:
+        kinds.discard("utilization")
     failed = {kind for kind, _ in failures}
     print(f"{len(kinds - failed)} passed, {len(failed)} failed")
     return 1 if failures else 0

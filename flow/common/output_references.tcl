@@ -76,8 +76,10 @@ proc ::port_references::choose {clock} {
         fall [sta::time_sta_ui [lindex [$clock waveform] 1]]]
     set sinks {}
     foreach pin [all_registers -clock $name -clock_pins] {
-        set instance [$pin instance]
-        if {[get_property $instance is_macro]} continue
+        # Macros and hardened blocks are no sinks of the tree. The router
+        # does not mark a register file as a macro, so ask the database.
+        set instance [sta::sta_to_db_inst [$pin instance]]
+        if {[[$instance getMaster] isBlock]} continue
         set edge [active_edge $pin]
         if {$edge ne ""} { lappend sinks $pin $edge }
     }
