@@ -294,3 +294,177 @@ From the review of release 1.1
        session fails.
      - ``make check-clock-tree-selftest`` and ``make flat-timing-selftest``
        (a SPEF copy with one loaded net's parasitics cut fails each)
+
+Release 2.0 review: spare cells and revision field
+--------------------------------------------------
+
+The spare-cell plan (:doc:`plan`, sections Spare cells and Changes after
+release) and the revision field (:doc:`interface`, section Revisions) were
+reviewed by a reviewer who had no part in them and had the requirements,
+the plan and the change. The cases were worked on the scripts and, read
+only, on the layouts of both levels from scan stitch to fill. Note that
+those layouts were made with earlier copies of ``flow/common/spares.tcl``,
+``flow/common/free_sites.tcl`` and ``flow/louvar_cpr/revision.tcl`` than
+the committed ones (their stage digests differ), so every figure below
+must be taken again on a rebuild.
+
+The spares hold their mix, places and tie nets through every stage. At
+both levels the cells, their places and the pins of every spare tie net are
+the same in the scan-stitch and the filled layout, and the tie fan-out
+repair split only the design's own tie nets (top: 40 tie cells before
+placement repair, 1,102 after, the 22 spare and 16 revision cells
+unchanged). The findings are in what checks them and in equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix or answer
+     - covered by
+   * - S1
+     - Equivalence of the top's filled netlist with its RTL (``make equiv
+       LEVEL=louvar_cpr``, the check that CI runs after the flow) gives no
+       answer: inconclusive after 325 s, no point compared, with the 22
+       spare flops named as registers without a partner. The same netlist
+       with each spare flop replaced by a buffer from ``SI`` to ``QN`` is
+       proved equal in 45 s, and ECO 1's top was proved in 31 s. With only
+       the four spare flops on the AXI clock replaced, the check is still
+       inconclusive. The tile's filled netlist, with its 42 spare flops, is
+       proved equal in 32 s (483 outputs).
+     - serious
+     - The equivalence copy of the netlist takes out each ``spare_*``
+       flop, as it takes out ``scan_out``, after a structural check that
+       its ``QN`` reaches only scan inputs, hold buffers and the scan
+       output buffer, so that a spare put to use is compared again.
+     - Done as proposed, without the structural check in the script (the
+       floorplan check holds each spare flop's ``QN`` to the chain): the
+       equivalence script turns every ``spare_c*`` flop into a buffer from
+       ``SI`` to ``QN`` in its copy. ``make equiv`` at both levels
+   * - S2
+     - The floorplan check cannot hold the spares after placement. It runs
+       on the placed DEF only. On the routed and filled DEFs of both levels
+       it reads the wire coordinates of a net as pins, so every spare tie
+       net fails as driven by something else and every spare flop's
+       ``QN`` as leaving its chain. On the clock-tree DEF it fails 41 of
+       the tile's 42 spare flops because hold repair put a hold buffer on
+       the chain link from their ``QN`` (at the top, 5 such buffers come
+       with routing). Nothing then shows that repair,
+       the clock tree builder and fill keep the spares.
+     - serious
+     - The net reader stops at a net's wiring, the ``QN`` rule follows
+       hold buffers to the next scan input, and ``make check`` runs the
+       spare and revision rules on the filled DEF as well. The self-test
+       gets a spare flop with its clock, scan enable or scan input cut.
+     - Done: the net reader stops at a net's wiring, the ``QN`` rule
+       follows buffers to the next scan input, and ``make check-final``
+       runs the whole check on the filled DEF (utilization aside, which
+       the floorplan sets). The new self-test mutations run on the placed
+       DEF; a cut clock, scan enable or scan input is not among them (open)
+   * - S3
+     - In the built top, the tie cells of revision bits 2 and 3 stand in
+       adjacent rows, 0.27 um apart, so ``make check LEVEL=louvar_cpr``
+       fails on the revision rule. The layout came from an earlier copy of
+       ``revision.tcl``. The committed script places each pair in one
+       call, side by side in one row.
+     - serious
+     - Both levels are built again from the committed scripts, and the
+       figures of this review are taken again.
+     - ``make check`` and ``make check-final LEVEL=louvar_cpr`` on the
+       rebuilt layout
+   * - S4
+     - Bit 0 of the revision moved from 1 to 0. Its net (a synthesis
+       name) runs from ``H`` of ``u_revision.g_bit[0].u_high`` on M2 and
+       M3 to pins ``A2`` and ``A3`` of the read mux gate (AO32) about 11 um
+       away, and the net on ``L`` of ``u_low`` has no load. The move cuts
+       the via to ``H``, extends the M2 wire by about 0.1 um over ``L``
+       and adds a via there. No cell moves, and only M2 and its vias to M1
+       change. The RTL's ``REVISION`` (8'h01) and the bench's expected
+       revision do not follow, though, so the bench and sign-off ``rtl`` of
+       that ECO fail.
+     - minor
+     - The plan (section Changes after release) states that a revision
+       move comes with a patch of the top's ``REVISION`` and of the
+       bench's expected ``INFO`` in the ECO's own folder. The ECO script
+       finds each bit's net through the pins of its tie cells. The table in
+       :doc:`interface`, section Revisions, gets release 2.0 at revision 1.
+     - ``make check LEVEL=louvar_cpr`` reads the value (0x01 now); bench
+       and sign-off ``rtl`` of the first metal ECO: open
+   * - S5
+     - Spare flops against the scan chains. All 42 tile spare flops are on
+       the chains (6, 3, 3, 6, 6, 6, 6 and 6 in chains 0 to 7), and the 22
+       top spare flops are in chains 8 (4), 9 (10) and 11 (8). Chains 9 and
+       11 end at spare flops. The scan shift of the tile passes all eight
+       chains of 548 and 549 flops. 41 of the 42 tile spare flops have a
+       hold buffer on their chain link (of the design's own flops, 1,317
+       of 4,349). They are clocked on the ungated branch, with the
+       configuration registers.
+     - none
+     - The spare flops are on the chains and counted by the full-scan
+       check, as the plan says. A change that uses a spare flop takes
+       ``QN`` ahead of the hold buffer and inverts it with a spare
+       inverter where the function needs ``Q``.
+     - ``make scan-shift`` (tile run by the review: 8 passed; top not
+       run); ``make check``
+   * - S6
+     - Spare flops and the clock tree. Every spare flop's ``CLK`` is on a
+       leaf of the tree: in the tile on the ungated ``clk`` branch, at the
+       top on the leaf of the slave's registers behind the ``axi_clk``
+       test mux or on ``clk`` leaves. The east column's cluster and the
+       eastern cluster of the south strip have a leaf buffer for each
+       flop, four clock buffers that serve only spares. The clocked spares
+       add about 0.1 mW to the tile's 31.6 mW (estimate from the flop's
+       clock pin energy at TT), against a tile drop of 0.55% in release 1.2
+       within its 1.0% share.
+     - none
+     - No change. The drop is taken again on the rebuilt layout.
+     - ``make check-clock-tree``, ``make ir-check`` and sign-off ``ir``
+       of release 2.0, none run by the review: open
+   * - S7
+     - Four-state. The four-state run simulates the RTL, where no spare
+       exists. In the netlist a spare flop has no reset and powers up
+       unknown until the first clock edge loads its tied-low ``D``. Its
+       ``QN`` reaches only the next scan input, which ``scan_en`` low
+       deselects, and ``scan_out`` of chains 9 and 11, which the RTL ties
+       low and equivalence leaves out.
+     - none
+     - No control output can be unknown because of a spare.
+     - ``make four-state``; ``make equiv`` with ``scan_en`` held low
+       (tile passes, top in S1)
+   * - S8
+     - Utilization and shares. The spares take 37.4 um2 in the tile, 0.47
+       points (placed 68.3% in release 1.2, 68.8% now). After the clock
+       tree the tile is at 72.2% and filled at 73.1% (71.7% in release
+       1.2). Of that growth only the 3.3 um2 of hold buffers on spare chain
+       links comes from the spares. At the top the hold buffers take 6.85%
+       of the cell area (2,544 cells), against 3.92% in release 1.2 and a
+       limit of 7%, and only 5 of them sit on spare chain links. SLVT is
+       30.4% in the tile and 13.1% at the top, with the LVT spares counted.
+     - minor
+     - The spares fit the plan's 0.5 points. The top's hold-buffer share
+       does not come from the spares. Its rise came from the layout stages'
+       new timing, which reads hold as sign-off does and so padded more at
+       the old margin of 10 ps, and from a deeper clock tree; the margin is
+       now 5 ps and hold repair takes the kit's delay cells (record of
+       release 2.0).
+     - ``make check-shares`` (top: PASS at 6.85%); the rebuilt layout:
+       open
+   * - S9
+     - The plan says that each tie cell of a cluster drives about half of
+       its 25 inputs. The low tie drives 17 (15 gate inputs and both
+       ``D``), the high tie 8.
+     - minor
+     - Done: the plan gives 17 and 8.
+     - ``make check`` (tie nets of every cluster)
+   * - S10
+     - The two clusters of each top unit sit at one point, so each unit
+       has exactly the 20 gates and 4 flops that the check asks for within
+       30 um. The slave's registers moved about 15 um between the
+       clusters' placement and the end of placement (cluster at 9.5, 33.8
+       um, register median at 17.0, 20.9 um).
+     - minor
+     - No change while the margin is 15 um. If a rebuild moves the unit
+       farther, the check fails.
+     - ``make check LEVEL=louvar_cpr`` (unit reach)
