@@ -605,7 +605,7 @@ def check_spare_cells(design, clusters, directions, mix_text, failures):
                         if ((inst, pin) == source or inst == "PIN" and pin.startswith("scan_out")
                                 or pin == "SI" and reader.startswith("SDF") or pin == "D" and reader.startswith("DLL")):
                             continue
-                        if pin == "A" and reader.startswith("BUF") and net_of.get((inst, "Y")):
+                        if pin == "A" and reader.startswith(("BUF", "HB")) and net_of.get((inst, "Y")):
                             links.append((net_of[(inst, "Y")], (inst, "Y")))
                             continue
                         failures.append(("spares", f"{name} QN reaches {inst} {pin}, off the scan chain"))

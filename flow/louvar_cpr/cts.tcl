@@ -311,23 +311,72 @@ foreach {read_pin write_pin} $sram_pins {
     incr index
 }
 
+# divider clock path
+# axi_clk leaves the divider register through an inverter, the clock
+# buffer that carries the generated clock and the clock mux, all small
+# cells with slow edges (192 ps at SS from the divider's clock pin to the
+# mux output). Stronger cells of the same functions shorten the way to the
+# AXI registers.
+set buffer_pin [$block findITerm {u_clock_divider.u_clock_buffer/A}]
+if {$buffer_pin eq "NULL"} { error "cts: no clock buffer of the divider" }
+set inverter [[driver_of [$buffer_pin getNet]] getInst]
+if {![string match INV* [[$inverter getMaster] getName]]} { error "cts: the divider's clock buffer is not behind an inverter" }
+foreach {inst master} [list $inverter INVx4_ASAP7_75t_L \
+                           [$block findInst u_clock_divider.u_clock_buffer] BUFx8_ASAP7_75t_L \
+                           [$block findInst u_clock_mux.u_select] AO22x2_ASAP7_75t_L] {
+    if {$inst eq "NULL"} { error "cts: a cell of the divider's clock path is missing" }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+}
+detailed_placement
+estimate_parasitics -placement
+
 # divider
-# The divider register takes its clock from the first levels of the core
-# clock tree, so that axi_clk, which leaves it through a buffer and the clock
-# mux, reaches the AXI registers close to the core clock's own registers. Of
-# the nets of levels 0 to 3 the one whose buffer is nearest the divider is
-# taken, because a bare wire from the root across half the die would cost
-# more than a level. The scan lockup latch behind it moves along.
+# The divider register takes its clock from an early level of the core
+# clock tree, so that axi_clk, which leaves it through a buffer and the
+# clock mux, reaches the AXI registers close to the core clock's own
+# registers. Where the core tree came out shallower or deeper, a fixed
+# level put the AXI registers over 100 ps from the core registers, and the
+# AXI-to-core paths missed setup. So each net of levels 0 to 5 is tried,
+# and the divider takes the one that brings the AXI registers' mean
+# arrival nearest the core registers' at SS, where those paths bind. The
+# scan lockup latch behind it moves along.
 set divider ""
 foreach inst [$block getInsts] {
     if {[string match {u_clock_divider.divided*} [$inst getName]]} { set divider $inst }
 }
 if {$divider eq ""} { error "cts: no divider register" }
-lassign [centre [$divider getBBox]] divider_x divider_y
+
+proc clock_mean {insts clock corner} {
+    set sum 0.0
+    foreach inst $insts {
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 [sta_pin [$inst findITerm CLK]] }
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "cts: no rising $clock arrival at [$inst getName]"
+        }
+        set sum [expr {$sum + ($early + $late) / 2}]
+    }
+    expr {$sum / [llength $insts]}
+}
+
+set axi_flops {}
+set core_sample {}
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_c* [$inst getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+    if {[on_axi_clock $inst]} {
+        lappend axi_flops $inst
+    } elseif {![string match $::env(INPUT_REGISTERS) [$inst getName]] && [incr count] % 8 == 0} {
+        lappend core_sample $inst
+    }
+}
 
 set level_nets {}
 set frontier [list [[$block findBTerm clk] getNet]]
-for {set level 0} {$level <= 3} {incr level} {
+for {set level 0} {$level <= 5} {incr level} {
     set next {}
     foreach net $frontier {
         foreach iterm [$net getITerms] {
@@ -335,30 +384,74 @@ for {set level 0} {$level <= 3} {incr level} {
             set inst [$iterm getInst]
             if {![string match BUF* [[$inst getMaster] getName]]} continue
             set out [[$inst findITerm Y] getNet]
-            lappend level_nets [list $out [centre [$inst getBBox]]]
+            lappend level_nets $out
             lappend next $out
         }
     }
     set frontier $next
 }
-set best ""
-foreach entry $level_nets {
-    lassign $entry net where
-    set distance [expr {abs([lindex $where 0] - $divider_x) + abs([lindex $where 1] - $divider_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
-}
-if {$best eq ""} { error "cts: no net of the first tree levels" }
-set early_net [lindex $best 1]
+if {![llength $level_nets]} { error "cts: no net of the first tree levels" }
 
 set moved [list [$divider findITerm CLK]]
 foreach inst [$block getInsts] {
     if {[string match scan_lockup_* [$inst getName]]} { lappend moved [$inst findITerm CLK] }
 }
-foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $early_net
+proc hang_divider {moved net} {
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
+
+set best ""
+foreach net $level_nets {
+    hang_divider $moved $net
+    estimate_parasitics -placement
+    set gap [expr {[clock_mean $axi_flops axi_clk ss] - [clock_mean $core_sample clk ss]}]
+    puts [format "cts: divider on %s puts the AXI registers %.1f ps from the core registers at SS" [$net getName] $gap]
+    if {$best eq "" || abs($gap) < abs([lindex $best 0])} { set best [list $gap $net] }
+}
+lassign $best gap early_net
+hang_divider $moved $early_net
+estimate_parasitics -placement
+puts [format "cts: AXI registers %.1f ps from the core registers at SS" $gap]
 puts "cts: divider on [$early_net getName], register files on the register tree"
+
+# slip clear register
+# The slave's clear strobe stands beside the slip detector, far from the
+# other AXI registers, and its paths into the slip counters start from it
+# on axi_clk. The tree reaches it late with a branch of its own. It hangs
+# on the net up its branch that brings it nearest the core registers' mean
+# at SS, where those paths bind.
+set slip_clear [$block findInst {u_axi.slip_clear$_SDFF_PP0_}]
+if {$slip_clear eq "NULL"} {
+    foreach inst [$block getInsts] {
+        if {[string match {u_axi.slip_clear*} [$inst getName]]} { set slip_clear $inst }
+    }
+}
+if {$slip_clear eq "NULL"} { error "cts: no slip clear register" }
+set clear_pin [$slip_clear findITerm CLK]
+set core_mean [clock_mean $core_sample clk ss]
+set candidates {}
+set net [$clear_pin getNet]
+while {$net ne "NULL"} {
+    lappend candidates $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+set best ""
+foreach net $candidates {
+    $clear_pin disconnect
+    $clear_pin connect $net
+    estimate_parasitics -placement
+    set gap [expr {[clock_mean [list $slip_clear] axi_clk ss] - $core_mean}]
+    if {$best eq "" || abs($gap) < abs([lindex $best 0])} { set best [list $gap $net] }
+}
+$clear_pin disconnect
+$clear_pin connect [lindex $best 1]
+estimate_parasitics -placement
+puts [format "cts: slip clear register on %s, %.1f ps from the core registers at SS" [[lindex $best 1] getName] [lindex $best 0]]
 
 # Read the constraints again, so port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
