@@ -13,13 +13,20 @@ You get the block from ``make handoff``, which builds every view of both
 levels into ``build/handoff`` with a manifest of sizes, checksums and the
 commit: the GDS (the top with the tile's layout in all eight places),
 LEF, the final netlists and a flat one of the whole block, SPEF at SS, FF
-and TT, the SDC of each mode, the tile's Liberty at SS, TT and FF, and the
-top's own Liberty at SS and FF. You can time the block from its Liberty
-alone, or flat from its netlist and SPEF with the tile's Liberty or the
-flat netlist. The SDCs source the sign-off command's helper
-``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so your timer needs that
-file or a procedure of that name that returns the clock and the reference
-register.
+and TT, the SDC of each mode and corner, the tile's Liberty at SS, TT and
+FF, and the top's own Liberty at SS and FF. You can time the block from
+its Liberty alone, or flat from its netlist and SPEF with the tile's
+Liberty or the flat netlist. Each SDC is written from the final database
+for one mode and one corner, with every port delay's clock and reference
+register named, and sources no other file. Take the one of the corner
+that you time, because the reference register differs between corners.
+``make handoff-timing`` times each level from the handed-off files alone
+and compares its slack with the sign-off report: within 2 ps on
+sign-off's own parasitics and within 10 ps on the handed-off SPEF, which
+the router extracts. Time the views with the kit's sequential Liberty
+without the clock gates' ``when`` condition on the falling ``CLK`` arc,
+as sign-off does, or the flops behind a clock gate lose their clock in
+shift mode.
 
 The block is signed off: the release 1.2 run (Louvar-CPR ECO 1 record,
 section Release run, commit 34c4655) ended SIGNOFF PASS at ``cpr_tile``,
@@ -42,18 +49,51 @@ software can tell the releases apart before it relies on a response.
    revision  release   ``INFO``      an access to an address without a register
    ========  ========  ============  ==============================================
    0         1.0, 1.1  0x00042105    OKAY, reads zero, the write is ignored
-   1         1.2       0x01042105    SLVERR, reads zero, the write is ignored
+   1         1.2, 2.0  0x01042105    SLVERR, reads zero, the write is ignored
    ========  ========  ============  ==============================================
 
-Revision 1 is release 1.1 with ECO 1 on the top. The tile is release 1.1's,
-and so are its views. Take every view of the top from the hand-off of
-release 1.2: its GDS, netlists, LEF, Liberty, SPEF and SDC come from the
-ECO's database, and the top's Liberty of release 1.1 marks all four
-response bits constant. The registers are 32-bit words at aligned
+Revision 1 is release 1.1 with ECO 1 on the top (release 1.2), and release
+2.0 is the same function laid out again with spare cells at both levels
+and the revision field of tie cells (section Spare cells). Take every view
+of both levels from one hand-off: release 2.0's tile is a new layout, and
+its top takes that tile. The registers are 32-bit words at aligned
 addresses, so read the revision with a word read of 0x00: a byte read at
 0x03 answers SLVERR. The slave decodes 8 address bits. Give it a window of
-256 bytes, or have the interconnect answer DECERR above it, because a larger
-window aliases.
+256 bytes, or have the interconnect answer DECERR above it, because a
+larger window aliases.
+
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells for late fixes in metal
+only. Each cluster holds the same 14 LVT cells: two INVx2, one BUFx2, two
+NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an AO22x1 (with an inverter,
+the two-input mux), two SDFHx1 scan flops, and one tie-high and one
+tie-low cell. The cells are named ``spare_cNN_I`` and the cluster's tie
+nets ``spare_cNN_low`` and ``spare_cNN_high``.
+
+.. table:: Spare clusters
+
+   ===============  ========  =====  ===============================================
+   level            clusters  cells  places
+   ===============  ========  =====  ===============================================
+   ``cpr_tile``     21        294    a 3 x 7 grid, every cell within 15 um of one
+   ``louvar_cpr``   11        154    two at each of the AXI slave, the slip detector
+                                     and the quadrant unit, two in the south strip,
+                                     two in the outer north strip, one in the east
+                                     column
+   ===============  ========  =====  ===============================================
+
+Spare gates have their inputs tied to the cluster's tie cells and their
+outputs open. Spare flops are clocked by the tree (at the top, from the
+nearest leaf of the clock of the unit that they serve) and sit on the scan
+chains with their data input tied low, so a change that uses one moves
+only its data input and takes its output from the chain link. The
+revision field (``u_revision``) has a tie-high and a tie-low cell side by
+side for each bit of ``INFO[31:24]``, and a metal change sets a new
+revision by moving each changed bit's loads to the other cell. The plan
+(section Spare cells) gives the derivation, and ``make metal-trial`` shows
+one such change on a copy of the top.
 
 Outline and pins
 ----------------
