@@ -12,6 +12,12 @@ foreach lib $::env(MODEL_LIBS) {
 }
 read_db $::env(MODEL_DB)
 
+# The router's own settings, which make its timer take a gate's inputs one
+# at a time as sign-off's does.
+if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
+    source $::env(STAGE_HOOK)
+}
+
 # The port delays count from a register's clock pin once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)

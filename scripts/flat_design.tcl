@@ -17,6 +17,12 @@ read_verilog $::env(FLAT_BLOCK_VERILOG)
 read_verilog $::env(FLAT_TOP_VERILOG)
 link_design $::env(FLAT_TOP)
 
+# The router's own settings, which make its timer take a gate's inputs one
+# at a time as sign-off's does.
+if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
+    source $::env(STAGE_HOOK)
+}
+
 # parasitics of each level
 set tiles [get_cells -filter "ref_name == $block" *]
 if {![llength $tiles]} { error "flat design: no instance of $block in $::env(FLAT_TOP)" }

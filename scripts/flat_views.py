@@ -50,6 +50,7 @@ def run_session(level, script, log, settings, timeout):
     command = shlex.split(make_value("PNR", level)) + shlex.split(make_value("PNR_LOG", level))
     command += [str(log), str(script)]
     env = dict(os.environ, **settings)
+    env.setdefault("STAGE_HOOK", make_value("PNR_HOOK", level))
     log.parent.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
     process = subprocess.Popen(command, cwd=ROOT, env=env, stdout=subprocess.PIPE,

@@ -29,8 +29,10 @@ proc unannotated_drivers {label {excused {}}} {
         dict incr listed $section
 
         # Count the leaf loads across the hierarchy, not only those on the driver's own level.
+        # An output left open, such as a spare gate's, has no net; the
+        # router's timer names it NULL.
         set net [get_nets -quiet -of_objects $driver]
-        set loads [expr {[llength $net] ? [llength [sta::net_load_pins $net]] : 0}]
+        set loads [expr {[llength $net] && $net ne "NULL" ? [llength [sta::net_load_pins $net]] : 0}]
         set name [get_full_name $driver]
         if {$section eq "unannotated" && !$loads} {
             incr loadless

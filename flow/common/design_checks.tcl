@@ -9,6 +9,14 @@ set results [dict create]
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set unconstrained 0
 set lines [split [string trim $text] "\n"]
+# The layout stages set a -max output delay against the ideal edge and
+# the -min one against its reference register (flow/common/output_references.tcl),
+# so the two numbers cross on purpose, and the timer says so.
+set crossed [lsearch -all -inline -regexp $lines {^\[WARNING STA-3438\] set_output_delay: -min lies over -max}]
+if {[llength $crossed]} {
+    puts "design checks: output delays, -max against the ideal edge and -min against the reference register: [lindex $crossed 0]"
+    set lines [lsearch -all -inline -regexp -not $lines {^\[WARNING STA-3438\] set_output_delay: -min lies over -max}]
+}
 if {[llength $lines] && ![regexp {There (?:are|is) (\d+) unconstrained endpoint} [lindex $lines 0] -> unconstrained]} {
     error "design checks: unread check_setup output: [lindex $lines 0]"
 }
