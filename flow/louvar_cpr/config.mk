@@ -118,10 +118,11 @@ SPARE_UNIT_FLOPS := 4
 # The symbol input registers get a subtree of their own that clocks them
 # INPUT_CLOCK_EARLY ps ahead of the other registers at the fast corner.
 # At 60 they came 155 ps ahead of the latest register at the slow corner,
-# over the 120 ps of skew that a clock may have, and at 45 119 ps, so they
-# take 40 and hold repair covers the rest.
+# over the 120 ps of skew that a clock may have, and at 45 119 ps. At 40
+# the flat check read 121.5 ps once two of the tiles' wrap registers were
+# clocked late, so they take 36 and hold repair covers the rest.
 INPUT_REGISTERS := u_feeder.word_*
-INPUT_CLOCK_EARLY := 40
+INPUT_CLOCK_EARLY := 36
 
 # repair
 # Hold is repaired to HOLD_MARGIN ps at global routing and again, on the
