@@ -396,9 +396,25 @@ set moved [list [$divider findITerm CLK]]
 foreach inst [$block getInsts] {
     if {[string match scan_lockup_* [$inst getName]]} { lappend moved [$inst findITerm CLK] }
 }
+# A buffer beside the divider drives its clock pin and the latch's, so
+# that a wire from a far level of the tree keeps their edges sharp (the
+# bare pins read 75.7 ps of slew at TT, over the 60 allowed).
+set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] divider_clock_buffer]
+set divider_net [odb::dbNet_create $block divider_clock]
+$divider_net setSigType CLOCK
+[$divider_buffer findITerm Y] connect $divider_net
+$divider_buffer setLocation {*}[$divider getLocation]
+$divider_buffer setPlacementStatus PLACED
+foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $divider_net
+}
+set moved [list [$divider_buffer findITerm A]]
+detailed_placement
+
 proc hang_divider {moved net} {
     foreach iterm $moved {
-        $iterm disconnect
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $net
     }
 }

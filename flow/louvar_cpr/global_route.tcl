@@ -20,7 +20,12 @@ repair_hold $::env(HOLD_MARGIN)
 # enable has deselected, and the other ends would only be padded again to the
 # margin. The routed repair, which keeps the same margin, runs in functional
 # mode alone.
+# The AXI registers' data pins are repaired in shift too: there the clock
+# mux gives them clk, and sign-off read their hold from the AXI inputs
+# 7 ps short at FF when they were left out.
 set other_ends [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
+set other_ends [lsearch -all -inline -not -glob [lmap pin $other_ends { get_full_name $pin }] {u_axi.*}]
+set other_ends [get_pins $other_ends]
 foreach pin [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "direction == input"] {
     if {![string match scan_in* [get_property $pin lib_pin_name]]} { lappend other_ends $pin }
 }
