@@ -47,7 +47,7 @@ different at 0x01. The tile is a box, ``scan_en`` is held low and
 The gate chosen
 ---------------
 
-The run below started from the top's filled database of commit a1c5a9f
+The run below started from the top's filled database of commit 4687c22
 (``make metal-trial`` in the working build). Fifteen gates qualified, all
 in the read address decode. The edit's report
 (``build/metal_trial/route/changes.txt``) reads::
@@ -56,12 +56,12 @@ in the read address decode. The edit's report
    revision bit 1: 2 loads from u_revision.g_bit[1].u_low to u_revision.g_bit[1].u_high
    revision 0x01 in the start layout, 0x02 after the edit
    15 decode gates of the slave with a free spare of their function
-   gate _16920_ NAND2x1_ASAP7_75t_R at (7.992, 31.050) moves to spare spare_c01_4 NAND2x1_ASAP7_75t_L at (8.532, 32.670), 2.16 um away; its inputs go to spare_c01_low
+   gate _16920_ NAND2x1_ASAP7_75t_R at (8.154, 31.050) moves to spare spare_c01_4 NAND2x1_ASAP7_75t_L at (8.532, 32.670), 2.00 um away; its inputs go to spare_c01_low
    8 nets touched, 6 wires cleared: _08778_ _08793_ _08794_ _09174_ _09178_ _15196_ _15203_ spare_c01_low
 
 The gate takes ``s_axi_araddr[3:0]``. Gate and net names are generated,
-so another layout of the top gives another choice; the layout of commit
-502100c gave the same gate and the same ``frozen`` figures, and earlier
+so another layout of the top gives another choice; the layouts of commits
+502100c and a1c5a9f gave the same gate and the same ``frozen`` figures, and earlier
 layouts of the same day took a NOR2x2 of ``s_axi_araddr[1:0]`` and a NAND2x1 of
 ``s_axi_awaddr[7:4]``, with the same ``frozen`` figures.
 
@@ -78,11 +78,11 @@ router's on extracted wires.
    * - figure
      - trial
    * - SS setup through the moved gate (ps)
-     - +170.45 (``spare_c01_4/Y``)
+     - +71.69 (``spare_c01_4/Y``)
    * - SS hold through the moved gate (ps)
-     - +41.41
+     - +96.55
    * - FF hold through the moved gate (ps)
-     - +14.69
+     - +39.38
    * - ``frozen``: cells added, removed, moved, resized
      - 0, 0, 0, 0
    * - ``frozen``: nets rerouted
@@ -96,7 +96,7 @@ Sign-off's ``frozen`` check from ``signoff/louvar_cpr_metal_trial.toml``,
 whose ``[frozen]`` section starts from the copied fill DEF and keeps
 ``base_layers``, ``pins``, ``pin_order`` and ``outline``::
 
-   PASS  frozen       4 of 4 items passed, 181 s
+   PASS  frozen       4 of 4 items passed, 163 s
    SIGNOFF PARTIAL louvar_cpr_metal_trial (not signed off): 1 passed
 
 What failed and what went unchecked
