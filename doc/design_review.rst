@@ -342,7 +342,8 @@ unchanged). The findings are in what checks them and in equivalence.
      - Done as proposed, without the structural check in the script (the
        floorplan check holds each spare flop's ``QN`` to the chain): the
        equivalence script turns every ``spare_c*`` flop into a buffer from
-       ``SI`` to ``QN`` in its copy. ``make equiv`` at both levels
+       ``SI`` to ``QN`` in its copy. ``make equiv`` at both levels (CI's
+       ``tile-equiv`` and ``top-equiv`` pass on commit a1c5a9f)
    * - S2
      - The floorplan check cannot hold the spares after placement. It runs
        on the placed DEF only. On the routed and filled DEFs of both levels
@@ -373,7 +374,7 @@ unchanged). The findings are in what checks them and in equivalence.
      - Both levels are built again from the committed scripts, and the
        figures of this review are taken again.
      - ``make check`` and ``make check-final LEVEL=louvar_cpr`` on the
-       rebuilt layout
+       rebuilt layout: every pair side by side, 0x01
    * - S4
      - Bit 0 of the revision moved from 1 to 0. Its net (a synthesis
        name) runs from ``H`` of ``u_revision.g_bit[0].u_high`` on M2 and
@@ -447,8 +448,8 @@ unchanged). The findings are in what checks them and in equivalence.
        does not come from the spares. Its rise came from the layout stages'
        new timing, which reads hold as sign-off does and so padded more at
        the old margin of 10 ps, and from a deeper clock tree; the margin is
-       now 5 ps and hold repair takes the kit's delay cells (record of
-       release 2.0).
+       now 5 ps and hold repair takes the kit's delay cells: 4.02% on the
+       top of commit 4687c22 (release 2.0 record).
      - ``make check-shares`` (top: PASS at 6.85%); the rebuilt layout:
        open
    * - S9
