@@ -2,20 +2,20 @@ name,figure,value
 cpr_tile,bench_lanes,5
 cpr_tile,bench_latency_cycles,33
 cpr_tile,bench_symbols_per_cycle,40
-cpr_tile,cell_area_um2,5680.99
+cpr_tile,cell_area_um2,5760.38
 cpr_tile,core_area_um2,7982.84
 cpr_tile,die_area_um2,8398.08
 cpr_tile,excepted_endpoints,976
 cpr_tile,exceptions,5
-cpr_tile,hold_slack_ns,0.014576
+cpr_tile,hold_slack_ns,0.007175
 cpr_tile,max_delays_ns,1.57
 cpr_tile,period_ns,0.666667
-cpr_tile,power_mw,31.6266
-cpr_tile,setup_slack_ns,7.5e-05
+cpr_tile,power_mw,32.612
+cpr_tile,setup_slack_ns,0.001381
 cpr_tile,synth_cells,33944
 cpr_tile,tile_aspect,2
-cpr_tile,timed_endpoints,22874
-cpr_tile,wire_length_um,164710
+cpr_tile,timed_endpoints,23000
+cpr_tile,wire_length_um,164892
 louvar_cpr,bench_lanes,5
 louvar_cpr,bench_latency_cycles,33
 louvar_cpr,bench_symbols_per_cycle,40
