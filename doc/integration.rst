@@ -28,14 +28,13 @@ without the clock gates' ``when`` condition on the falling ``CLK`` arc,
 as sign-off does, or the flops behind a clock gate lose their clock in
 shift mode.
 
-The block is signed off: the release 1.2 run (Louvar-CPR ECO 1 record,
-section Release run, commit 34c4655) ended SIGNOFF PASS at ``cpr_tile``,
-at the released ``louvar_cpr`` and for ECO 1, whose top is the one you
-take, and every own check passed on both tops. The tile's and the released
-top's layouts are byte-identical to release 1.1's, and ECO 1 moved no
-figure below: the top's own checks read the same on the ECO but for its
-hold-buffer share (3.95%, 3.92% before). The figures come from that run,
-those of the top from the ECO. Section Open items lists what stands.
+Release 1.2 (tag ``v1.2``) is the signed-off release to take today: its
+run ended SIGNOFF PASS at both levels (Louvar-CPR ECO 1 record, section
+Release run). Release 2.0, with the spare cells and the revision field,
+is being closed on main: its working build signed off the tile, and its
+release runs are still to be made (Louvar-CPR release 2.0 record). The
+figures below are release 1.2's unless a section names release 2.0.
+Section Open items lists what stands.
 
 Revisions
 ---------
@@ -480,15 +479,14 @@ The write runs every cycle.
 Open items
 ----------
 
+* Release 2.0 has no release run yet, so no hand-off of its layouts has
+  been made from a clean checkout.
 * The register file model is typical only, and the memory has no layout
   (section above).
-* The DRC deck of the release run covered 236 of the top's 1,178 windows
-  and 36 of the tile's 91.
-* Little room is left on the tile's setup at SS (+0.1 ps) and on the
-  top's ``clk`` skew (112.9 ps against 120 ps).
-* The router's own timer reads the tile's wrap-slot bound 4 to 5 ps worse
-  than sign-off. Sign-off judges those paths, so this row of the pending
-  list does not affect the hand-off.
+* DRC runs on a sample of windows at each level.
+* Little room is left on release 2.0's tile setup at SS (+1.4 ps), and on
+  its flat ``clk`` skew (113.0 ps against 120 ps), since two of the tile's
+  wrap slot registers are clocked about 20 ps late.
 
-``signoff/pending`` holds the router's rows with their figures and cause,
+``signoff/pending`` holds the flow's rows with their figures and cause,
 and the README gives where the block stands.
