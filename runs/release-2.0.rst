@@ -257,6 +257,9 @@ Not done
   figures above come from the working build, whose tile was built by an
   earlier make of the same flow and copied in.
 * ``make handoff-timing`` ran on release 1.2's layouts only; not on these.
-* ``make own-checks-selftest`` was not run on these layouts.
+* Of ``make own-checks-selftest``, the self-tests of the shares, the flat
+  clock tree, flat timing and the scan shift passed on these layouts, and
+  CI ran those of the tile models, four-state and the read check; the IR
+  self-test was not run, as it reads the top's sign-off report.
 * The own IR check ran on neither level's new layout: it reads the top's sign-off report, which the stopped run did not write.
 * No ATPG. The register file model is typical only.
