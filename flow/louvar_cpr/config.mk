@@ -132,10 +132,43 @@ INPUT_CLOCK_EARLY := 36
 # the cell area, over the 7% allowed. A margin of 5 keeps sign-off's hold
 # above 3 ps.
 HOLD_MARGIN := 5
+# Setup is repaired to SETUP_MARGIN ps after detailed routing. Sign-off read
+# the top's paths 2 to 3% slower than the flow on the same layout (the
+# release 2.0 working build: the flow +5.13 ps, sign-off -4.31 ps at SS on
+# the same rst_n path, with the same reference register 11 ps later), so
+# 12 ps leaves about 2 ps over that.
+SETUP_MARGIN := 12
+
+# divider clock
+# The divider's clock buffer hangs on the net of the first tree levels that
+# brings axi_clk nearest the core clock, behind a repeater for every
+# DIVIDER_REPEAT um of the way, and only where the chain's inputs keep
+# within DIVIDER_SLEW ps at SS on placement estimates.
+DIVIDER_REPEAT := 150
+DIVIDER_SLEW := 120
+# The slip clear register, far from the other AXI registers, hangs on its
+# branch behind such a chain too. With SLIP_CLEAR_BUFFER at 1 a buffer
+# beside it drives its clock pin and the chain ends at the buffer, within
+# DIVIDER_SLEW; at 0 the pin ends the chain, within SINK_SLEW ps at SS
+# (sign-off allows 60 at TT; with the pin on a far net of its branch it
+# read 76.8). The pin alone within 60 ps took a net 46 ps after the core
+# registers, and its paths into the slip counters missed by 26 ps in the
+# flow; the buffer took one 22 ps after them, and the flow ended at +12.1.
+SINK_SLEW := 60
+SLIP_CLEAR_BUFFER := 1
+# SLIP_COUNTER_CELL, when set, clocks the slip counters (SLIP_COUNTERS) one
+# buffer of that cell later than the registers around them. A trial with
+# BUFx4 ended the flow at +11.6 ps, no better, so it stays off.
+SLIP_COUNTERS := u_slip.slip_plus* u_slip.slip_minus* u_slip.slip_half*
+SLIP_COUNTER_CELL :=
+
+# The routed repair keeps SLEW_MARGIN percent of each slew and load limit.
+SLEW_MARGIN := 10
 
 export WEST_COLUMN EAST_COLUMN SOUTH_STRIP NORTH_STRIP TILE_CHANNEL TILE_CHANNEL_MAX
 export SRAM_MASTER SRAM_GAP SRAM_KEEPOUT M7_STRAP_WIDTH M7_STRAP_PITCH FEED_PITCH
 export SCAN_FIRST_CHAIN SCAN_LOCKUP_FLOPS SCAN_OUT_BUFFER_LEVEL INPUT_REGISTERS INPUT_CLOCK_EARLY
+export DIVIDER_REPEAT DIVIDER_SLEW SINK_SLEW SLEW_MARGIN SLIP_CLEAR_BUFFER SLIP_COUNTERS SLIP_COUNTER_CELL
 
 # stages
 FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl \

@@ -321,6 +321,7 @@ set buffer_pin [$block findITerm {u_clock_divider.u_clock_buffer/A}]
 if {$buffer_pin eq "NULL"} { error "cts: no clock buffer of the divider" }
 set inverter [[driver_of [$buffer_pin getNet]] getInst]
 if {![string match INV* [[$inverter getMaster] getName]]} { error "cts: the divider's clock buffer is not behind an inverter" }
+set grown {}
 foreach {inst master} [list $inverter INVx4_ASAP7_75t_L \
                            [$block findInst u_clock_divider.u_clock_buffer] BUFx8_ASAP7_75t_L \
                            [$block findInst u_clock_mux.u_select] AO22x2_ASAP7_75t_L] {
@@ -329,8 +330,13 @@ foreach {inst master} [list $inverter INVx4_ASAP7_75t_L \
     $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $master]
     $inst setDoNotTouch $kept
+    lappend grown $inst [$inst getPlacementStatus]
 }
+# The larger cells may overlap their neighbours, so they are legalised
+# with the rest and fixed again.
+foreach {inst status} $grown { $inst setPlacementStatus PLACED }
 detailed_placement
+foreach {inst status} $grown { $inst setPlacementStatus $status }
 estimate_parasitics -placement
 
 # divider
@@ -409,28 +415,130 @@ foreach iterm $moved {
     $iterm disconnect
     $iterm connect $divider_net
 }
-set moved [list [$divider_buffer findITerm A]]
 detailed_placement
 
-proc hang_divider {moved net} {
-    foreach iterm $moved {
-        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-        $iterm connect $net
+# A net of the first levels may end far from the divider: the root's net
+# ran 430 um to it and gave the buffer's input 388 ps of slew at SS in
+# sign-off, over the pin's 320. So each net is tried behind a chain of
+# repeaters, one for every DIVIDER_REPEAT um of the way from the net's
+# driver to the buffer, spread along that way, and only a net whose
+# chain and buffer inputs stay within DIVIDER_SLEW ps at SS may win.
+proc repeater_pool {prefix} {
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set pool {}
+    for {set index 0} {$index < 6} {incr index} {
+        set repeater [odb::dbInst_create $::block $master ${prefix}_repeater_$index]
+        set net [odb::dbNet_create $::block ${prefix}_repeated_$index]
+        $net setSigType CLOCK
+        [$repeater findITerm Y] connect $net
+        $repeater setLocation 0 0
+        $repeater setPlacementStatus PLACED
+        lappend pool $repeater
     }
+    return $pool
 }
 
-set best ""
-foreach net $level_nets {
-    hang_divider $moved $net
-    estimate_parasitics -placement
-    set gap [expr {[clock_mean $axi_flops axi_clk ss] - [clock_mean $core_sample clk ss]}]
-    puts [format "cts: divider on %s puts the AXI registers %.1f ps from the core registers at SS" [$net getName] $gap]
-    if {$best eq "" || abs($gap) < abs([lindex $best 0])} { set best [list $gap $net] }
+# A place on the way that falls on a tile or a register file moves to the
+# nearest point just outside it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
-lassign $best gap early_net
-hang_divider $moved $early_net
-estimate_parasitics -placement
-puts [format "cts: AXI registers %.1f ps from the core registers at SS" $gap]
+proc clear_of_macros {x y} {
+    set gap 1000
+    foreach box $::macro_boxes {
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin] + $gap}] [expr {[$box xMin] - $gap}] $y] \
+            [list [expr {[$box xMax] - $x + $gap}] [expr {[$box xMax] + $gap}] $y] \
+            [list [expr {$y - [$box yMin] + $gap}] $x [expr {[$box yMin] - $gap}]] \
+            [list [expr {[$box yMax] - $y + $gap}] $x [expr {[$box yMax] + $gap}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] _ x y
+    }
+    list $x $y
+}
+
+# Hang the pin on the net behind as many of the pool's repeaters as the
+# way asks for; returns the repeaters used.
+proc hang_chain {net pin pool} {
+    lassign [centre [[[driver_of $net] getInst] getBBox]] x0 y0
+    lassign [centre [[$pin getInst] getBBox]] x1 y1
+    set way [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {min(int($way / ($::env(DIVIDER_REPEAT) * 1000.0)), [llength $pool])}]
+    foreach repeater $pool {
+        if {[[$repeater findITerm A] getNet] ne "NULL"} { [$repeater findITerm A] disconnect }
+    }
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    set used [lrange $pool 0 [expr {$count - 1}]]
+    set feed $net
+    set step 0
+    foreach repeater $used {
+        incr step
+        # along the way, across first, then up or down
+        set along [expr {$way * $step / ($count + 1.0)}]
+        set across [expr {abs($x1 - $x0)}]
+        if {$along <= $across} {
+            set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $along}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $across)}]
+        }
+        lassign [clear_of_macros $x $y] x y
+        $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+        [$repeater findITerm A] connect $feed
+        set feed [[$repeater findITerm Y] getNet]
+    }
+    $pin connect $feed
+    return $used
+}
+
+proc chain_slew {used pin} {
+    set worst [get_property [sta_pin $pin] slew_max]
+    foreach inst $used {
+        set worst [expr {max($worst, [get_property [sta_pin [$inst findITerm A]] slew_max])}]
+    }
+    return $worst
+}
+
+# Try the pin on each net, keep the net whose gap comes nearest zero with
+# the slew within the limit (the least slew where none is), drop the unused
+# repeaters and return {gap slew net repeaters}.
+proc choose_chain {what nets pin pool limit gap_script} {
+    set best ""
+    set fallback ""
+    foreach net $nets {
+        set used [hang_chain $net $pin $pool]
+        estimate_parasitics -placement
+        set gap [uplevel #0 $gap_script]
+        set slew [chain_slew $used $pin]
+        puts [format "cts: %s on %s behind %d repeaters, %.1f ps from the core registers at SS, %.1f ps of slew" \
+            $what [$net getName] [llength $used] $gap $slew]
+        if {$fallback eq "" || $slew < [lindex $fallback 1]} { set fallback [list $gap $slew $net] }
+        if {$slew > $limit} continue
+        if {$best eq "" || abs($gap) < abs([lindex $best 0])} { set best [list $gap $slew $net] }
+    }
+    if {$best eq ""} {
+        puts "cts: no net keeps the slew of the $what within $limit ps; the one with the least is taken"
+        set best $fallback
+    }
+    set used [hang_chain [lindex $best 2] $pin $pool]
+    foreach repeater [lrange $pool [llength $used] end] {
+        set net [[$repeater findITerm Y] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set gap [uplevel #0 $gap_script]
+    set slew [chain_slew $used $pin]
+    puts [format "cts: %s on %s behind %d repeaters, %.1f ps from the core registers at SS, %.1f ps of slew" \
+        $what [[lindex $best 2] getName] [llength $used] $gap $slew]
+    list $gap $slew [lindex $best 2] $used
+}
+
+lassign [choose_chain divider $level_nets [$divider_buffer findITerm A] [repeater_pool divider_clock] \
+    $::env(DIVIDER_SLEW) {expr {[clock_mean $axi_flops axi_clk ss] - [clock_mean $core_sample clk ss]}}] gap slew early_net
 puts "cts: divider on [$early_net getName], register files on the register tree"
 
 # slip clear register
@@ -456,18 +564,67 @@ while {$net ne "NULL"} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
 }
-set best ""
-foreach net $candidates {
+# A net up the branch may be far: on one tree the register's clock pin
+# read 76.8 ps of slew at TT in sign-off, over the 60 that a clock pin may
+# have. With SLIP_CLEAR_BUFFER set, a buffer beside the register drives
+# its pin, as at the divider, and the buffer's input hangs on the branch
+# behind a chain of repeaters where the way is long, within DIVIDER_SLEW
+# ps. Without it, the pin itself hangs there, within SINK_SLEW ps, both at
+# SS on placement estimates.
+if {$::env(SLIP_CLEAR_BUFFER)} {
+    set clear_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] slip_clear_clock_buffer]
+    set clear_net [odb::dbNet_create $block slip_clear_clock]
+    $clear_net setSigType CLOCK
+    [$clear_buffer findITerm Y] connect $clear_net
+    $clear_buffer setLocation {*}[$slip_clear getLocation]
+    $clear_buffer setPlacementStatus PLACED
     $clear_pin disconnect
-    $clear_pin connect $net
-    estimate_parasitics -placement
-    set gap [expr {[clock_mean [list $slip_clear] axi_clk ss] - $core_mean}]
-    if {$best eq "" || abs($gap) < abs([lindex $best 0])} { set best [list $gap $net] }
+    $clear_pin connect $clear_net
+    detailed_placement
+    set hung_pin [$clear_buffer findITerm A]
+    set hung_limit $::env(DIVIDER_SLEW)
+} else {
+    set hung_pin $clear_pin
+    set hung_limit $::env(SINK_SLEW)
 }
-$clear_pin disconnect
-$clear_pin connect [lindex $best 1]
-estimate_parasitics -placement
-puts [format "cts: slip clear register on %s, %.1f ps from the core registers at SS" [[lindex $best 1] getName] [lindex $best 0]]
+choose_chain "slip clear register" $candidates $hung_pin [repeater_pool slip_clear_clock] \
+    $hung_limit {expr {[clock_mean [list $::slip_clear] axi_clk ss] - $::core_mean}}
+
+# slip counters
+# The slip clear strobe's paths end at the slip counters, which also take
+# slip_fire, the end of the slip detector's deepest path, in the same
+# cycle; their values go on to the AXI read data, which has a whole AXI
+# cycle. With SLIP_COUNTER_CELL set, the counters' clock pins on each leaf
+# net get a buffer of that cell of their own, which clocks them one
+# buffer later than the registers around them.
+if {$::env(SLIP_COUNTER_CELL) ne ""} {
+    set counter_nets {}
+    set counter_insts {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set name [$inst getName]
+        set counter 0
+        foreach pattern $::env(SLIP_COUNTERS) {
+            if {[string match $pattern $name]} { set counter 1 }
+        }
+        if {!$counter} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} continue
+        dict lappend counter_nets [$clock_net getName] [sta_pin [$inst findITerm CLK]]
+        lappend counter_insts $inst
+    }
+    set delayed 0
+    dict for {name pins} $counter_nets {
+        insert_buffer -buffer_cell $::env(SLIP_COUNTER_CELL) -load_pins $pins \
+            -buffer_name slip_counter_clock -net_name slip_counter_clock
+        incr delayed [llength $pins]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "cts: %d slip counter registers on %d leaf nets clocked behind %s, %.1f ps from the core registers at SS" \
+        $delayed [dict size $counter_nets] $::env(SLIP_COUNTER_CELL) \
+        [expr {[clock_mean $counter_insts clk ss] - $core_mean}]]
+}
 
 # Read the constraints again, so port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1

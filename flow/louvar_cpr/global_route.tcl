@@ -19,13 +19,11 @@ repair_hold $::env(HOLD_MARGIN)
 # pass. The router's timer still checks the flops' D pins, which the scan
 # enable has deselected, and the other ends would only be padded again to the
 # margin. The routed repair, which keeps the same margin, runs in functional
-# mode alone.
-# The AXI registers' data pins are repaired in shift too: there the clock
-# mux gives them clk, and sign-off read their hold from the AXI inputs
-# 7 ps short at FF when they were left out.
+# mode and repeats the AXI pass below.
+# The AXI registers' data pins, which the mux clocks from clk in shift,
+# get a pass of their own with the AXI inputs timed as the shift
+# constraints time them (hold_repair.tcl).
 set other_ends [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
-set other_ends [lsearch -all -inline -not -glob [lmap pin $other_ends { get_full_name $pin }] {u_axi.*}]
-set other_ends [get_pins $other_ends]
 foreach pin [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "direction == input"] {
     if {![string match scan_in* [get_property $pin lib_pin_name]]} { lappend other_ends $pin }
 }
@@ -36,6 +34,7 @@ repair_hold $::env(HOLD_MARGIN)
 unset_path_exceptions -hold -to $other_ends
 set_case_analysis 0 [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+repair_axi_shift_hold $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose
