@@ -19,19 +19,19 @@ cpr_tile,wire_length_um,164892
 louvar_cpr,bench_lanes,5
 louvar_cpr,bench_latency_cycles,33
 louvar_cpr,bench_symbols_per_cycle,40
-louvar_cpr,cell_area_um2,2974.04
+louvar_cpr,cell_area_um2,3000.61
 louvar_cpr,core_area_um2,111578
 louvar_cpr,die_area_um2,113296
 louvar_cpr,excepted_endpoints,12
 louvar_cpr,exceptions,17
 louvar_cpr,full_rate,0
-louvar_cpr,hold_slack_ns,0.003588
+louvar_cpr,hold_slack_ns,0.004453
 louvar_cpr,period_ns,0.666667
-louvar_cpr,power_mw,385.996
-louvar_cpr,setup_slack_ns,0.01174
-louvar_cpr,synth_cells,11064
-louvar_cpr,timed_endpoints,22848
-louvar_cpr,wire_length_um,413488
+louvar_cpr,power_mw,394.008
+louvar_cpr,setup_slack_ns,0.007572
+louvar_cpr,synth_cells,11178
+louvar_cpr,timed_endpoints,22904
+louvar_cpr,wire_length_um,420059
 louvar_cpr_eco1,bench_lanes,5
 louvar_cpr_eco1,bench_latency_cycles,33
 louvar_cpr_eco1,bench_symbols_per_cycle,40
