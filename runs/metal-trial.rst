@@ -47,21 +47,22 @@ different at 0x01. The tile is a box, ``scan_en`` is held low and
 The gate chosen
 ---------------
 
-The run below started from the top's filled database of commit 4687c22
-(``make metal-trial`` in the working build). Fifteen gates qualified, all
-in the read address decode. The edit's report
+The run below started from the top's filled database of commit fe551f3,
+the layout of release 2.0 (``make metal-trial`` in the working build, whose
+top is the same database as the release run's, byte for byte). Sixteen
+gates qualified, all in the read address decode. The edit's report
 (``build/metal_trial/route/changes.txt``) reads::
 
    revision bit 0: 2 loads from u_revision.g_bit[0].u_high to u_revision.g_bit[0].u_low
    revision bit 1: 2 loads from u_revision.g_bit[1].u_low to u_revision.g_bit[1].u_high
    revision 0x01 in the start layout, 0x02 after the edit
-   15 decode gates of the slave with a free spare of their function
-   gate _16920_ NAND2x1_ASAP7_75t_R at (8.154, 31.050) moves to spare spare_c01_4 NAND2x1_ASAP7_75t_L at (8.532, 32.670), 2.00 um away; its inputs go to spare_c01_low
+   16 decode gates of the slave with a free spare of their function
+   gate _16920_ NAND2x1_ASAP7_75t_R at (8.100, 31.050) moves to spare spare_c01_4 NAND2x1_ASAP7_75t_L at (8.532, 32.670), 2.05 um away; its inputs go to spare_c01_low
    8 nets touched, 6 wires cleared: _08778_ _08793_ _08794_ _09174_ _09178_ _15196_ _15203_ spare_c01_low
 
 The gate takes ``s_axi_araddr[3:0]``. Gate and net names are generated,
 so another layout of the top gives another choice; the layouts of commits
-502100c and a1c5a9f gave the same gate and the same ``frozen`` figures, and earlier
+502100c, a1c5a9f and 4687c22 gave the same gate and the same ``frozen`` figures, and earlier
 layouts of the same day took a NOR2x2 of ``s_axi_araddr[1:0]`` and a NAND2x1 of
 ``s_axi_awaddr[7:4]``, with the same ``frozen`` figures.
 
@@ -78,11 +79,11 @@ router's on extracted wires.
    * - figure
      - trial
    * - SS setup through the moved gate (ps)
-     - +71.69 (``spare_c01_4/Y``)
+     - +53.1 (``spare_c01_4/Y``)
    * - SS hold through the moved gate (ps)
-     - +96.55
+     - +134.6
    * - FF hold through the moved gate (ps)
-     - +39.38
+     - +58.5
    * - ``frozen``: cells added, removed, moved, resized
      - 0, 0, 0, 0
    * - ``frozen``: nets rerouted
@@ -96,7 +97,7 @@ Sign-off's ``frozen`` check from ``signoff/louvar_cpr_metal_trial.toml``,
 whose ``[frozen]`` section starts from the copied fill DEF and keeps
 ``base_layers``, ``pins``, ``pin_order`` and ``outline``::
 
-   PASS  frozen       4 of 4 items passed, 163 s
+   PASS  frozen       4 of 4 items passed, 139 s
    SIGNOFF PARTIAL louvar_cpr_metal_trial (not signed off): 1 passed
 
 What failed and what went unchecked
