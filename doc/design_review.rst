@@ -449,9 +449,10 @@ unchanged). The findings are in what checks them and in equivalence.
        new timing, which reads hold as sign-off does and so padded more at
        the old margin of 10 ps, and from a deeper clock tree; the margin is
        now 5 ps and hold repair takes the kit's delay cells: 4.02% on the
-       top of commit 4687c22 (release 2.0 record).
-     - ``make check-shares`` (top: PASS at 6.85%); the rebuilt layout:
-       open
+       top of commit 4687c22, and 3.52% on the top of the release run of
+       commit fe551f3 (release 2.0 record).
+     - ``make check-shares`` (top: PASS at 6.85%); on the release run's
+       layouts PASS, tile 3.00% and top 3.52%
    * - S9
      - The plan says that each tie cell of a cluster drives about half of
        its 25 inputs. The low tie drives 17 (15 gate inputs and both

@@ -28,12 +28,13 @@ without the clock gates' ``when`` condition on the falling ``CLK`` arc,
 as sign-off does, or the flops behind a clock gate lose their clock in
 shift mode.
 
-Release 1.2 (tag ``v1.2``) is the signed-off release to take today: its
-run ended SIGNOFF PASS at both levels (Louvar-CPR ECO 1 record, section
-Release run). Release 2.0, with the spare cells and the revision field,
-is being closed on main: its working build signed off the tile, and its
-release runs are still to be made (Louvar-CPR release 2.0 record). The
-figures below are release 1.2's unless a section names release 2.0.
+Release 2.0 (tag ``v2.0``, the design of commit fe551f3) is the release
+to take: one ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
+ended SIGNOFF PASS at both levels, and so did the ``--release`` runs on
+that build (Louvar-CPR release 2.0 record, section Release runs). It
+carries the spare cells and the revision field. Release 1.2 (tag
+``v1.2``) has the same function without spares. The figures below are
+release 2.0's.
 Section Open items lists what stands.
 
 Revisions
@@ -187,8 +188,8 @@ block from its netlist and SPEF rather than from these figures alone.
    ===========  ==========================  ==================  ==========================================
    clock        insertion delay (target)    skew (target)       run
    ===========  ==========================  ==================  ==========================================
-   ``clk``      509.0 ps (650 ps)           112.9 ps (120 ps)   release 1.2 run (commit 34c4655)
-   ``axi_clk``  533.6 ps (765 ps)           16.2 ps (120 ps)    release 1.2 run (commit 34c4655)
+   ``clk``      501.5 ps (650 ps)           102.5 ps (120 ps)   release 2.0 run (commit fe551f3)
+   ``axi_clk``  482.7 ps (765 ps)           17.8 ps (120 ps)    release 2.0 run (commit fe551f3)
    ===========  ==========================  ==================  ==========================================
 
 In test mode (``test_mode`` high) the AXI registers take ``clk`` in place
@@ -267,9 +268,9 @@ as a core output like the symbol outputs.
    ==================================  ===================  ===================  ===========================================
    level                               SS setup, hold       FF setup, hold       run
    ==================================  ===================  ===================  ===========================================
-   ``cpr_tile``                        +0.1 ps, +27.4 ps    +44.9 ps, +14.6 ps   release 1.2 run (commit 34c4655)
-   ``louvar_cpr``                      +11.7 ps, +16.1 ps   +191.8 ps, +3.6 ps   release 1.2 run (commit 34c4655)
-   tiles to tiles, flat, 3,252 paths   +143.0 ps, +86.1 ps  +350.1 ps, +27.8 ps  release 1.2 run, own checks
+   ``cpr_tile``                        +1.4 ps, +7.2 ps     +41.4 ps, +10.8 ps   release 2.0 run (commit fe551f3)
+   ``louvar_cpr``                      +7.6 ps, +16.6 ps    +159.1 ps, +4.5 ps   release 2.0 run (commit fe551f3)
+   tiles to tiles, flat, 3,252 paths   +134.7 ps, +76.8 ps  +346.3 ps, +22.6 ps  release 2.0 run, own checks
    ==================================  ===================  ===================  ===========================================
 
 Scan and test
@@ -283,15 +284,15 @@ top's own flops. One of chains 9 and 10, as placement falls, starts at the
 divider register behind a lockup latch. Every scan flop passes the
 complement of its input, so a chain of odd length inverts.
 
-.. table:: Scan chains, from the own checks of the release 1.2 run
+.. table:: Scan chains, from the own checks of the release 2.0 run
 
    ==================  ====================================================
    chains              flops
    ==================  ====================================================
-   0 to 7, each tile   543 (chains 0, 2 and 5) or 544 (the others)
-   0 to 7, whole row   4,344 (chains 0, 2 and 5) or 4,352 (the others)
-   8, 10 and 11        799 each
-   9                   801 (799 before ECO 1)
+   0 to 7, each tile   548 (chain 0) or 549 (the others), spare flops
+                       included
+   0 to 7, whole row   4,384 (chain 0) or 4,392 (the others)
+   8 to 11             805 each, spare flops and the divider included
    ==================  ====================================================
 
 .. table:: Test controls
@@ -325,7 +326,7 @@ M8 crossings is not part of this budget.
 The two IR-drop runs take the register files' current differently.
 Sign-off's ``power`` and ``ir`` take each register file at the power of the
 kit's typical Liberty view plus the specification's 2.5 mW
-(``power.macro_mw``), 8.2 + 2.5 = 10.7 mW each in the 1.0 and 1.1 release runs,
+(``power.macro_mw``), 8.2 + 2.5 = 10.7 mW each in the release runs,
 more than four times the 2.5 mW that the specification gives for an SRAM,
 and ``ir`` draws it at one node inside the macro. The project's own check
 (``make ir-check``) takes the specification's 2.5 mW, draws it at the
@@ -343,12 +344,12 @@ concentrated at one node.
    ========================  ======  ==========================  ==========================================
    level                     share   measured                    run
    ========================  ======  ==========================  ==========================================
-   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 1.2 run (commit 34c4655)
+   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 2.0 run (commit fe551f3)
                                      crossings over the tile
-   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.72%     release 1.2 run (commit 34c4655)
+   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.79%     release 2.0 run (commit fe551f3)
                                      (own check, each macro at
                                      its supply pins)
-   block                     3.0%    0.66% under the worst tile  release 1.2 run, own IR check
+   block                     3.0%    0.67% under the worst tile  release 2.0 run, own IR check
                                      (0.12% in the top, 0.55%
                                      in the tile)
    ========================  ======  ==========================  ==========================================
@@ -361,7 +362,7 @@ includes the top's own cells and clock tree, the eight tiles, each at its
 own sign-off run's power, and the ten register files at 10.7 mW each: the
 8.2 mW that the kit's typical Liberty gives each, and the specification's
 2.5 mW on top. With the specification's 2.5 mW alone the block would draw
-about 304 mW. The DSP carries two instances, so the pair draws twice
+about 312 mW (the own IR check's total, 311.6 mW). The DSP carries two instances, so the pair draws twice
 this.
 
 .. table:: Power at TT
@@ -369,11 +370,11 @@ this.
    =================================  ==========================  ==========================================
    item                               value                       run
    =================================  ==========================  ==========================================
-   ``louvar_cpr``, whole block        386.0 mW                    release 1.2 run (commit 34c4655)
-   the eight tiles                    253.0 mW                    release 1.2 run (commit 34c4655)
-   the ten register files             107.4 mW (an estimate)      release 1.2 run (commit 34c4655)
-   the top's own cells                25.6 mW                     release 1.2 run (commit 34c4655)
-   ``cpr_tile``, sign-off workload    31.6 mW (leakage 0.11 mW)   release 1.2 run (commit 34c4655)
+   ``louvar_cpr``, whole block        394.0 mW                    release 2.0 run (commit fe551f3)
+   the eight tiles and ten register   368.3 mW                    release 2.0 run (commit fe551f3)
+   files together
+   the top's own cells                25.7 mW                     release 2.0 run (commit fe551f3)
+   ``cpr_tile``, sign-off workload    32.6 mW (leakage 0.13 mW)   release 2.0 run (commit fe551f3)
    =================================  ==========================  ==========================================
 
 Latency and parameters
@@ -384,9 +385,9 @@ Latency and parameters
    ==================================  ========================================  =============================================
    item                                value                                     run
    ==================================  ========================================  =============================================
-   ``LANES``                           5                                         release 1.2 run, bench ``workload``
-   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 1.2 run, bench ``workload``
-   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 1.2 run, bench ``workload``
+   ``LANES``                           5                                         release 2.0 run, bench ``workload``
+   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 2.0 run, bench ``workload``
+   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 2.0 run, bench ``workload``
    ``INFO`` register                   0x01042105 (revision 1, ``LANES`` 5,
                                        latency 33, pilot reach 4)
    ==================================  ========================================  =============================================
@@ -479,14 +480,12 @@ The write runs every cycle.
 Open items
 ----------
 
-* Release 2.0 has no release run yet, so no hand-off of its layouts has
-  been made from a clean checkout.
 * The register file model is typical only, and the memory has no layout
   (section above).
 * DRC runs on a sample of windows at each level.
-* Little room is left on release 2.0's tile setup at SS (+1.4 ps), and on
-  its flat ``clk`` skew (113.0 ps against 120 ps), since two of the tile's
-  wrap slot registers are clocked about 20 ps late.
+* Little room is left on release 2.0's tile setup at SS (+1.4 ps), since
+  two of the tile's wrap slot registers are clocked about 20 ps late, and
+  on the top's hold at FF (+4.5 ps in shift).
 
 ``signoff/pending`` holds the flow's rows with their figures and cause,
 and the README gives where the block stands.

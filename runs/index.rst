@@ -9,8 +9,9 @@ Every run that decided something has a record beside this table,
 register files' read check, to SIGNOFF PASS at both levels, and
 :doc:`eco-1` makes the first change to that design as an ECO on the top's
 database (release 1.2). :doc:`release-2.0` lays both levels out again with
-spare cells and closes them on a working build, and :doc:`metal-trial`
-makes one change in metal alone on a copy of that top.
+spare cells and closes them, to SIGNOFF PASS at both levels in the release
+run of commit fe551f3, and :doc:`metal-trial` makes one change in metal
+alone on a copy of that top.
 ``signoff.csv`` holds the figures that the last whole sign-off run of
 each level recorded. Slacks are at SS with 5% OCV and 20 ps setup uncertainty (hold at SS and FF from
 the clock tree on). Placement and clock-tree figures use estimated wires;
@@ -174,7 +175,7 @@ that involve the SRAMs rest on their typical-only model and are estimates.
      - 2,977 (its own cells)
    * - :doc:`release-2.0`
      - cpr_tile
-     - a1c5a9f
+     - a1c5a9f; fe551f3 gives the same layout
      - detailed route
      - +0.8
      - 0
@@ -184,19 +185,19 @@ that involve the SRAMs rest on their typical-only model and are estimates.
      - 5,760
    * - :doc:`release-2.0`
      - louvar_cpr
-     - 4687c22
+     - fe551f3
      - detailed route
-     - +5.1
+     - +12.1
      - 0
      - +5.2
      - not recorded
      - 0
-     - 3,521 (its own cells)
+     - 3,001 (its own cells, sign-off's figure)
    * - :doc:`metal-trial`
      - louvar_cpr (copy)
-     - 4687c22
+     - fe551f3
      - detailed route
-     - +5.1
+     - +12.1
      - 0
      - +5.2
      - 0 (incremental route of 8 nets)
