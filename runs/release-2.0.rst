@@ -343,15 +343,16 @@ of the die that their windows' clipped layers cover together
      - PASS in each
      - 49.1%, 71.4%, 82.0%, 88.5%
    * - ``louvar_cpr``
-     - the release run and seed 2 (236 of 1,178 windows each)
+     - the release run and seeds 2 and 3 (236 of 1,178 windows each)
      - PASS in each
-     - 22.9%, 34.6%
+     - 22.9%, 34.6%, 42.1%
 
 The tile's draws ran on the working build, whose tile is the release
-run's byte for byte in its filled database; the top's seed ran on the
+run's byte for byte in its filled database; the top's seeds ran on the
 working build's top, the same database as the release run's, and took 50
-minutes. A draw of seed 3 stopped when the disk filled (``No space left
-on device``).
+and 49 minutes. A first draw of seed 3 stopped when the disk filled (``No
+space left on device``) and was made again. Much of the top's die is
+covered by the tiles, whose own draws cover 88.5% of each.
 
 The windows' extents are read from the layers that their clip cut, so a
 window reads about 10.7 um on a side and the shares are estimates.
