@@ -49,8 +49,8 @@ an edit script instead, derived by hand from the RTL diff
        ``read_now`` with address 0x00
 
 That is 22 cells, and the two tie cells of bit 1 go. The proof is
-``make eco-equiv``: eqcheck proves the ECO's filled netlist equal to the
-patched RTL, through a reference that gatesyn writes from it (7,299
+``make eco-equiv``: the equivalence checker proves the ECO's filled netlist
+equal to the patched RTL, through a reference that synthesis writes from it (7,299
 points, 18 boxes at their pins, scan enable held low)::
 
    equiv: check: exit 0 (equivalent) after 31 s, 7299 points compared: EQUIVALENT
@@ -146,7 +146,7 @@ release 1.1 and was stopped once two faults were clear:
   differed from the RTL (``u_axi.read_error``, ``u_axi.write_error``).
   The flops then kept the complement of the response bit so that QN could
   drive the port without an inverter, and ``rtl`` pairs registers by name
-  from equal start states. ``equiv`` and eqcheck, which pair registers
+  from equal start states. ``equiv`` and the equivalence checker, which pair registers
   freely, had passed. The flops now keep the RTL's value, with an inverter
   to each port (two more cells), and ``rtl`` passed 7 of 7.
 

@@ -32,19 +32,3 @@ louvar_cpr,setup_slack_ns,0.007572
 louvar_cpr,synth_cells,11178
 louvar_cpr,timed_endpoints,22904
 louvar_cpr,wire_length_um,420059
-louvar_cpr_eco1,bench_lanes,5
-louvar_cpr_eco1,bench_latency_cycles,33
-louvar_cpr_eco1,bench_symbols_per_cycle,40
-louvar_cpr_eco1,cell_area_um2,2977.38
-louvar_cpr_eco1,core_area_um2,111578
-louvar_cpr_eco1,die_area_um2,113296
-louvar_cpr_eco1,excepted_endpoints,12
-louvar_cpr_eco1,exceptions,17
-louvar_cpr_eco1,full_rate,0
-louvar_cpr_eco1,hold_slack_ns,0.003577
-louvar_cpr_eco1,period_ns,0.666667
-louvar_cpr_eco1,power_mw,385.998
-louvar_cpr_eco1,setup_slack_ns,0.01174
-louvar_cpr_eco1,synth_cells,11052
-louvar_cpr_eco1,timed_endpoints,22860
-louvar_cpr_eco1,wire_length_um,413788

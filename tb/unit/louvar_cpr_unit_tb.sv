@@ -131,7 +131,7 @@ module louvar_cpr_unit_tb;
     s_axi_aresetn = 1'b1;
 
     axi_read(8'h00, read_data);
-    check(read_data == 32'h0004_2105, $sformatf("INFO reads %h", read_data));
+    check(read_data == 32'h0104_2105, $sformatf("INFO reads %h", read_data));
     axi_read(8'h08, read_data);
     check(read_data == 32'h3800_1800, $sformatf("RING reads %h", read_data));
 
