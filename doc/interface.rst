@@ -187,8 +187,8 @@ right, which rounds toward minus infinity. ``I`` and ``Q`` are the two signed
 Symbol classes
 ~~~~~~~~~~~~~~
 
-``mag = I*I + Q*Q``. In QPSK (``FORMAT = 0``) every symbol is of the inner
-class. In 16QAM (``FORMAT = 1``) a symbol is inner if ``mag < RING_INNER``,
+``mag = I*I + Q*Q``. In QPSK (``FORMAT[0] = 0``) every symbol is of the inner
+class. In 16QAM (``FORMAT[0] = 1``) a symbol is inner if ``mag < RING_INNER``,
 else outer if ``mag >= RING_OUTER``, else unused. The class selects the scale
 ``c``: ``SCALE_INNER``, ``SCALE_OUTER`` or 0.
 
@@ -358,6 +358,44 @@ valid word between the two pilots are covered too. Across a longer gap the
 symbols of cycles before ``c2 - R`` have already left uncorrected, and only the
 later ones and ``Q`` are corrected.
 
+
+Holding the correction off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From revision 2, ``FORMAT[1]`` (``SLIP_OFF``) holds the slip correction off.
+While the loops acquire, a pilot whose quadrant decision is still wrong can
+pair with the next one and look like a slip, and bring-up may need the
+symbols without pilot corrections. While ``SLIP_OFF`` is 1, no slip is
+confirmed: ``Q``, the symbols' quadrants and the three slip counters take no
+pilot correction. With ``SLIP_OFF`` at 0 the block behaves exactly as
+revision 1.
+
+Pilots are still taken and paired while the bit is 1. A pair that would
+have fired keeps the second pilot's error as the stored error, in place of
+0, so the next pilot is compared with it. Each pair is judged once, at the
+core edge at which its slip would be counted (``k + 24``), with the value of
+``SLIP_OFF`` that holds for that edge. The first pilot's time does not
+matter:
+
+* ``FORMAT`` written at handshake edge ``e`` gives the new ``SLIP_OFF`` to
+  every slip that would be counted at core edge ``e + 2`` or later. A slip
+  counted at ``e + 1`` or earlier is judged with the old value.
+* A pair whose first pilot came before a write of 1 and whose slip would be
+  counted at ``e + 2`` or later is not corrected and not counted, and its
+  second pilot's error is stored.
+* A pair whose first pilot came while the bit was 1 and whose slip would be
+  counted at ``e + 2`` or later after a write of 0 is corrected and counted
+  as any other pair. Its first pilot's error is the one stored while the
+  bit was 1.
+* An AXI reset clears ``SLIP_OFF`` at the first ``axi_clk`` edge that
+  samples ``s_axi_aresetn`` low, and that edge counts as ``e``. A core reset
+  alone leaves the bit as it is, and forgets the earlier pilot as always.
+
+``SLIP_OFF`` reads back as written, in ``FORMAT[1]``, in every read whose
+handshake edge comes after the write's. Like ``FORMAT[0]``, it is written only when
+``s_axi_wstrb[0]`` is high. In revision 1 ``FORMAT[1]`` reads 0 and a write
+of it changes nothing.
+
 Registers
 ---------
 
@@ -388,14 +426,15 @@ answer DECERR above it: in a larger window the addresses alias.
      - RO
      - ``[7:0]`` LANES, ``[15:8]`` latency, ``[23:16]`` R, ``[31:24]``
        revision
-     - 0x01042105
+     - 0x02042105 (revision 2)
      - build figures and the design's revision
    * - 0x04
      - ``FORMAT``
      - RW
-     - ``[0]``
+     - ``[0]`` format, ``[1]`` ``SLIP_OFF``
      - 0
-     - 0 QPSK, 1 16QAM
+     - format: 0 QPSK, 1 16QAM; ``SLIP_OFF``: 1 holds the slip correction
+       off (from revision 2)
    * - 0x08
      - ``RING``
      - RW
@@ -455,14 +494,22 @@ Revisions
      - release
      - ``INFO``
      - address without a register
+     - ``FORMAT[1]``
    * - 0
      - 1.0 and 1.1
      - 0x00042105
      - OKAY, reads zero, write ignored
+     - reads 0, write ignored
    * - 1
      - 1.2 (ECO 1) and 2.0
      - 0x01042105
      - SLVERR, reads zero, write ignored
+     - reads 0, write ignored
+   * - 2
+     - 2.1 (ECO 2)
+     - 0x02042105
+     - SLVERR, reads zero, write ignored
+     - ``SLIP_OFF``
 
 From release 2.0 on, the revision comes from a field of tie cells beside
 the slave (``u_revision``). Each bit has a tie-high cell
@@ -519,8 +566,10 @@ Requests that meet
 
      * - register
        - words that use the new value
-     * - ``FORMAT``, ``RING``
+     * - ``FORMAT[0]``, ``RING``
        - ``k >= e + 1``
+     * - ``FORMAT[1]`` (``SLIP_OFF``)
+       - pairs whose slip would be counted at core edge ``e + 2`` or later
      * - ``SCALE``
        - ``k >= e - 1``
      * - ``WEIGHT``
