@@ -53,7 +53,7 @@ $(METAL_START): $(METAL_OUT)/start/inputs.sha
 # edit and route
 # One session: the incremental global route starts ahead of the edit,
 # so that it sees every reconnected pin.
-METAL_SCRIPTS := $(METAL_FLOW)/edit.tcl $(METAL_FLOW)/route.tcl flow/common/route_report.tcl
+METAL_SCRIPTS := flow/common/metal_edit.tcl $(METAL_FLOW)/edit.tcl $(METAL_FLOW)/route.tcl flow/common/route_report.tcl
 
 $(METAL_OUT)/route/inputs.sha: private DIGEST_SETTINGS += REVISION=$(METAL_REVISION)
 $(METAL_OUT)/route/inputs.sha: FORCE $(METAL_START) $(METAL_SCRIPTS) $(RUN_STAGE) $(SDC_FUNC) $(COMMON_INPUTS)
@@ -61,7 +61,7 @@ $(METAL_OUT)/route/inputs.sha: FORCE $(METAL_START) $(METAL_SCRIPTS) $(RUN_STAGE
 
 $(METAL_FINAL).odb: $(METAL_OUT)/route/inputs.sha
 	@echo "metal trial: edit and route, revision $(METAL_REVISION)"
-	@STAGE=route STAGE_INPUT=$(METAL_START) STAGE_OUTPUT=$@ STAGE_SCRIPTS="$(METAL_SCRIPTS)" STAGE_CORNERS="ss ff" \
+	@STAGE=route STAGE_INPUT=$(METAL_START) STAGE_OUTPUT=$@ STAGE_SCRIPTS="$(filter-out flow/common/metal_edit.tcl,$(METAL_SCRIPTS))" STAGE_CORNERS="ss ff" \
 	  STAGE_SDC=$(SDC_FUNC) STAGE_HOOK=$(PNR_HOOK) STAGE_WIRES=extracted CLOCK_TREE_BUILT=1 \
 	  $(call pnr_with,$(ROUTE_THREADS)) $(PNR_LOG) $(METAL_OUT)/route/route.log flow/common/run_stage.tcl \
 	  > $(METAL_OUT)/route/stdout.log 2>&1 || { tail -40 $(METAL_OUT)/route/route.log; exit 1; }

@@ -1,0 +1,382 @@
+# ECO 2 edit
+
+source flow/common/metal_edit.tcl
+set stage_dir [file dirname $::env(STAGE_OUTPUT)]
+set used_spares {}
+set registers [dict create]
+
+# Incremental global routing has to see every change.
+global_route -start_incremental
+
+# revision field
+set_revision_field [expr {$::env(ECO_REVISION)}] eco2
+
+# netlist queries
+proc only_inst {pattern} {
+    set found [lsearch -all -inline -glob [lmap inst [$::block getInsts] {plain $inst}] $pattern]
+    if {[llength $found] != 1} { error "eco2 edit: [llength $found] cells match $pattern" }
+    $::block findInst [lindex $found 0]
+}
+
+proc pin {inst name} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} { error "eco2 edit: [plain $inst] has no pin $name" }
+    return $iterm
+}
+
+proc pin_net {inst name} {
+    set net [[pin $inst $name] getNet]
+    if {$net eq "NULL"} { error "eco2 edit: [plain $inst]/$name is open" }
+    return $net
+}
+
+proc driver {net} {
+    set iterm [$net getFirstOutput]
+    if {$iterm eq "NULL"} { return "NULL" }
+    $iterm getInst
+}
+
+proc master_name {inst} {
+    [$inst getMaster] getName
+}
+
+proc is_buffer {inst} {
+    regexp {^(BUF|HB)} [master_name $inst]
+}
+
+proc is_inverter {inst} {
+    regexp {^INV} [master_name $inst]
+}
+
+proc input_pins {inst} {
+    lmap iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+        set iterm
+    }
+}
+
+# Follow a net back through buffers to the net that their first one reads.
+proc through_buffers {net} {
+    while {1} {
+        set inst [driver $net]
+        if {$inst eq "NULL" || ![is_buffer $inst]} { return $net }
+        set net [pin_net $inst A]
+    }
+}
+
+# The port that a net carries through buffers alone, or "".
+proc port_of {net} {
+    set net [through_buffers $net]
+    if {[driver $net] ne "NULL"} { return "" }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} { return "" }
+    [lindex $bterms 0] getName
+}
+
+# Registers that a net depends on through logic, up to a bound.
+proc register_cone {net} {
+    set pending [list $net]
+    set seen [dict create]
+    set found {}
+    while {[llength $pending] && [dict size $seen] < 400} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set inst [driver $net]
+        if {$inst eq "NULL"} continue
+        if {[[$inst getMaster] isSequential]} {
+            lappend found [plain $inst]
+            continue
+        }
+        foreach iterm [input_pins $inst] {
+            if {[$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+        }
+    }
+    return $found
+}
+
+# Follow a port's net forward through buffers to the first net that feeds
+# logic, so that a new load shares the port's hold delay.
+proc port_net {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} { error "eco2 edit: no port $port" }
+    set net [$bterm getNet]
+    while {1} {
+        set next ""
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_buffer [$iterm getInst]]} {
+                set next [pin_net [$iterm getInst] Y]
+            } else {
+                set logic 1
+            }
+        }
+        if {$logic || $next eq ""} { return $net }
+        set net $next
+    }
+}
+
+# The net at the head of a clock's tree, above its buffers.
+proc clock_root {inst} {
+    through_buffers [pin_net $inst CLK]
+}
+
+# spares
+# A gate is free while its output is open, a flop while its data input
+# is on its cluster's tie net.
+proc spare_free {inst} {
+    if {[lsearch -exact $::used_spares $inst] >= 0} { return 0 }
+    if {[[$inst getMaster] isSequential]} {
+        return [string match spare_c*_low [[pin_net $inst D] getName]]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+    }
+    return 1
+}
+
+# Take the free spare of a function nearest a cell. A flop must also be
+# clocked from the same tree as that cell.
+proc take_spare {function near} {
+    lassign [$near getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach inst [$::block getInsts] {
+        if {![string match spare_c* [$inst getName]]} continue
+        if {![regexp "^${function}_ASAP7" [master_name $inst]]} continue
+        if {![spare_free $inst]} continue
+        if {[[$inst getMaster] isSequential] && [clock_root $inst] ne [clock_root $near]} continue
+        lassign [$inst getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "eco2 edit: no free spare $function for [plain $near]" }
+    lappend ::used_spares $best
+    release $best
+    return $best
+}
+
+# Put a spare gate on its input nets, and its output on a new net or the
+# one given.
+proc use_gate {function near name inputs {output ""}} {
+    set spare [take_spare $function $near]
+    foreach {pin_name net} $inputs {
+        move_pin [pin $spare $pin_name] $net
+    }
+    if {$output eq ""} { set output [odb::dbNet_create $::block eco2_$name] }
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+            touch $output
+        }
+    }
+    note [format "%s: %s %s at %s, inputs %s" $name [plain $spare] [master_name $spare] [place_um $spare] \
+        [join [lmap {pin_name net} $inputs {format "%s=%s" $pin_name [$net getName]}] { }]]
+    return $output
+}
+
+# Move a spare flop's data input from its tie net to a new next state.
+# The flop stands for the RTL's register of the name given.
+proc use_flop {near register next} {
+    set spare [take_spare SDFHx1 $near]
+    move_pin [pin $spare D] $next
+    set output [pin_net $spare QN]
+    touch $output
+    dict set ::registers $spare $register
+    note [format "%s: %s at %s, D=%s, QN=%s" $register [plain $spare] [place_um $spare] [$next getName] [$output getName]]
+    return [list $spare $output]
+}
+
+# SLIP_OFF in the slave
+# The FORMAT register's next state is an AO33 of the AXI reset, its write
+# enable and its complement, the write data's bit 0 and the register itself.
+set format_flop [only_inst {u_axi.format$*}]
+set format_next [driver [pin_net $format_flop D]]
+if {![string match AO33* [master_name $format_next]]} {
+    error "eco2 edit: FORMAT's next state comes from [master_name $format_next]"
+}
+set format_value [pin_net $format_flop QN]
+set aresetn ""
+foreach product {A B} {
+    set others {}
+    set role ""
+    foreach index {1 2 3} {
+        set net [pin_net $format_next $product$index]
+        set port [port_of $net]
+        if {$port eq "s_axi_aresetn"} {
+            set aresetn $net
+        } elseif {$port eq {s_axi_wdata[0]}} {
+            set role write
+        } elseif {[driver $net] ne "NULL" && [is_inverter [driver $net]]
+                  && [through_buffers [pin_net [driver $net] A]] eq $format_value} {
+            set role hold
+        } else {
+            lappend others $net
+        }
+    }
+    if {$role eq "" || [llength $others] != 1} { error "eco2 edit: product $product of FORMAT's next state not understood" }
+    set enable($role) [lindex $others 0]
+}
+if {$aresetn eq ""} { error "eco2 edit: FORMAT's next state has no AXI reset" }
+note "FORMAT's write enable [$enable(write) getName], its complement [$enable(hold) getName], AXI reset [$aresetn getName]"
+
+# SLIP_OFF's flop on a spare beside FORMAT, next state
+# aresetn & (enable ? wdata[1] : SLIP_OFF).
+set write_data [port_net {s_axi_wdata[1]}]
+set slip_flop_next [odb::dbNet_create $block eco2_slip_off_next]
+lassign [use_flop $format_flop u_axi.slip_off $slip_flop_next] slip_flop slip_off_n
+set slip_off [use_gate INVx2 $slip_flop slip_off [list A $slip_off_n]]
+set slip_mux_n [use_gate AOI22x1 $slip_flop slip_off_mux_n \
+    [list A1 $enable(write) A2 $write_data B1 $enable(hold) B2 $slip_off]]
+
+# The AXI reset's net is on the slave's worst setup path, so the reset's
+# complement is taken from an inverter that it already drives.
+set aresetn_n ""
+foreach iterm [$aresetn getITerms] {
+    if {[$iterm isInputSignal] && [is_inverter [$iterm getInst]]} {
+        set aresetn_n [pin_net [$iterm getInst] Y]
+    }
+}
+if {$aresetn_n eq ""} { set aresetn_n [use_gate INVx2 $slip_flop aresetn_n [list A $aresetn]] }
+note "AXI reset's complement [$aresetn_n getName]"
+use_gate NOR2x1 $slip_flop slip_off_next [list A $slip_mux_n B $aresetn_n] $slip_flop_next
+
+# read-back in FORMAT[1]
+# FORMAT[0] is read through an OR of the register's complement with part
+# of the address decode, and an OA22 that adds the rest of it. NOR of the
+# two decode terms selects address 0x04.
+set decode_or ""
+foreach iterm [$format_value getITerms] {
+    if {[$iterm isInputSignal] && [string match OR2* [master_name [$iterm getInst]]]} {
+        set decode_or [$iterm getInst]
+    }
+}
+if {$decode_or eq ""} { error "eco2 edit: no OR on FORMAT's read path" }
+set decode_low [expr {[pin_net $decode_or A] eq $format_value ? [pin_net $decode_or B] : [pin_net $decode_or A]}]
+set decode_out [pin_net $decode_or Y]
+set decode_oa [lindex [loads $decode_out [pin $decode_or Y]] 0]
+if {[llength [loads $decode_out [pin $decode_or Y]]] != 1 || ![string match OA22* [master_name [$decode_oa getInst]]]} {
+    error "eco2 edit: FORMAT's read term does not feed one OA22"
+}
+set partner [dict get {A1 A2 A2 A1 B1 B2 B2 B1} [[$decode_oa getMTerm] getName]]
+set decode_high [pin_net [$decode_oa getInst] $partner]
+set read_select [use_gate NOR2x1 $slip_flop format_select [list A $decode_low B $decode_high]]
+set read_term_n [use_gate NAND2x1 $slip_flop slip_off_read_n [list A $read_select B $slip_off]]
+
+# The read data flop's next state is an AO22 of the read value with the
+# read strobe, and of itself with the strobe's complement. The read value
+# comes through the address decode and is the late input, so the new term
+# joins the other pair: a spare AO22 gives the flop's hold value or, while
+# the strobe is high, FORMAT[1]'s term, and takes both pins of that pair.
+set data_flop [only_inst {u_axi.s_axi_rdata\[1\]$*}]
+set data_next [driver [pin_net $data_flop D]]
+if {![string match AO22* [master_name $data_next]]} {
+    error "eco2 edit: read data bit 1's next state comes from [master_name $data_next]"
+}
+set data_value [pin_net $data_flop QN]
+set hold_pair ""
+foreach {first second} {A1 A2 B1 B2} {
+    foreach {own other} [list $first $second $second $first] {
+        set net [pin_net $data_next $own]
+        if {[driver $net] ne "NULL" && [is_inverter [driver $net]]
+            && [through_buffers [pin_net [driver $net] A]] eq $data_value} {
+            set hold_pair [list $own $other $first $second]
+        }
+    }
+}
+if {$hold_pair eq ""} { error "eco2 edit: read data bit 1 does not hold itself through an inverter" }
+lassign $hold_pair own_pin strobe_n_pin first second
+set value_pins [expr {$first eq "A1" ? {B1 B2} : {A1 A2}}]
+set strobe ""
+foreach name $value_pins {
+    if {[lsearch -glob [register_cone [pin_net $data_next $name]] {u_axi.ring\[1\]*}] < 0} {
+        set strobe [pin_net $data_next $name]
+    }
+}
+if {$strobe eq ""} { error "eco2 edit: no read strobe at read data bit 1" }
+set read_term [use_gate INVx2 $slip_flop slip_off_read [list A $read_term_n]]
+set hold_value [use_gate AO22x1 $data_flop read_hold \
+    [list A1 $strobe A2 $read_term B1 [pin_net $data_next $strobe_n_pin] B2 [pin_net $data_next $own_pin]]]
+move_pin [pin $data_next $first] $hold_value
+move_pin [pin $data_next $second] $hold_value
+
+# core copy of SLIP_OFF
+# It is kept as an enable on a spare flop beside the slip detector's
+# pair logic, and its QN is SLIP_OFF.
+set pair_flop [only_inst {u_slip.stored_valid$*}]
+set crossing [odb::dbNet_create $block eco2_slip_off_core]
+lassign [use_flop $pair_flop u_slip.slip_on $crossing] core_flop core_slip_off
+
+# The slave's flop is over 400 um from the copy, which a flop's QN can't
+# drive within the slew and load limits. The crossing goes through spare
+# buffers, the first beside the flop and then each within reach of the
+# one before, taking the one nearest the copy.
+set reach [expr {200 * $units}]
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+set here $slip_flop
+set link $slip_off_n
+set hops 0
+while {$hops == 0 || [distance $here $core_flop] > $reach} {
+    set best ""
+    set best_left inf
+    foreach inst [$block getInsts] {
+        if {![string match spare_c* [$inst getName]] || ![string match BUFx2_* [master_name $inst]]} continue
+        if {![spare_free $inst] || [distance $here $inst] > $reach} continue
+        set left [expr {$hops == 0 ? [distance $here $inst] : [distance $inst $core_flop]}]
+        if {$left < $best_left} {
+            set best $inst
+            set best_left $left
+        }
+    }
+    if {$best eq ""} { error "eco2 edit: no free spare buffer within reach of [plain $here]" }
+    incr hops
+    set link [use_gate BUFx2 $best slip_off_link_$hops [list A $link]]
+    set here $best
+}
+move_pin [pin $core_flop D] $link
+set touched [lsearch -all -inline -not -exact $touched $crossing]
+odb::dbNet_destroy $crossing
+note "u_slip.slip_on: D=[$link getName] after $hops spare buffers"
+
+# gate the pair
+# The stored pilot's valid reaches the pair logic as its complement. Every
+# load of it apart from its own next state and the scan chain takes
+# ~(stored_valid & slip_on) instead.
+set stored_n [pin_net $pair_flop QN]
+set own_next [driver [pin_net $pair_flop D]]
+set pair_loads {}
+foreach iterm [loads $stored_n [pin $pair_flop QN]] {
+    if {[$iterm getInst] eq $own_next || [[$iterm getMTerm] getName] eq "SI"} continue
+    lappend pair_loads $iterm
+}
+if {![llength $pair_loads]} { error "eco2 edit: the stored pilot's valid has no load in the pair logic" }
+set enabled [use_gate NOR2x1 $pair_flop pair_enabled [list A $stored_n B $core_slip_off]]
+set enabled_n [use_gate INVx2 $pair_flop pair_enabled_n [list A $enabled]]
+foreach iterm $pair_loads {
+    note "pair load [plain [$iterm getInst]]/[[$iterm getMTerm] getName] moves to [$enabled_n getName]"
+    move_pin $iterm $enabled_n
+}
+
+# record the spares
+set handle [open $stage_dir/spares_used.txt w]
+puts $handle "# Generated by flow/eco2/edit.tcl: spare cells that ECO 2 takes, and the RTL register of each flop"
+foreach inst $used_spares {
+    puts $handle [string trim "[plain $inst] [master_name $inst] [expr {[dict exists $registers $inst] ? [dict get $registers $inst] : {}}]"]
+}
+close $handle
+note "[llength $used_spares] spares taken"
+
+restore_kept
+foreach inst $used_spares {
+    $inst setDoNotTouch 1
+}
+clear_touched_wires
+write_changes $stage_dir/changes.txt flow/eco2/edit.tcl
