@@ -19,7 +19,7 @@ ECO2_GDS := $(ECO2_OUT)/eco_gds/louvar_cpr.gds
 ECO2_SIGNOFF := signoff/$(ECO2_LEVEL).toml
 export ECO2_REVISION
 
-.PHONY: eco2 eco2-src eco2-level eco2-run eco2-build eco2-equiv eco2-equiv-run eco2-check eco2-check-final \
+.PHONY: eco2 eco2-src eco2-level eco2-run eco2-build eco2-equiv eco2-equiv-run eco2-check eco2-check-final eco2-check-selftest eco2-check-selftest-final \
   eco2-signoff eco2-frozen eco2-slack eco2-own-checks eco2-own-checks-selftest eco2-scan-shift eco2-four-state \
   eco2-picture
 
@@ -77,6 +77,9 @@ eco2-signoff: eco2
 
 eco2-check: eco2
 	+@$(MAKE) --no-print-directory eco2-level ECO2_GOAL=eco2-check-final
+
+eco2-check-selftest: eco2
+	+@$(MAKE) --no-print-directory eco2-level ECO2_GOAL=eco2-check-selftest-final
 
 eco2-equiv: eco2
 	+@$(MAKE) --no-print-directory eco2-level ECO2_GOAL=eco2-equiv-run
@@ -158,9 +161,14 @@ eco2-build: $(SYNTH_NETLIST) $(ECO2_GDS) $(ECO2_OUT)/start/fill.def
 
 # The floorplan check on the ECO's layout holds the spares that it took
 # apart from the rest.
+ECO2_CHECK_ARGS = --final $(subst $(CHECK_DEF),$(ECO2_FINAL).def,$(CHECK_ARGS)) \
+  --used-spares $(ECO2_OUT)/eco_route/spares_used.txt
+
 eco2-check-final: $(ECO2_FINAL).def
-	python3 scripts/check_floorplan.py --final $(subst $(CHECK_DEF),$(ECO2_FINAL).def,$(CHECK_ARGS)) \
-	  --used-spares $(ECO2_OUT)/eco_route/spares_used.txt
+	python3 scripts/check_floorplan.py $(ECO2_CHECK_ARGS)
+
+eco2-check-selftest-final: $(ECO2_FINAL).def
+	python3 scripts/check_floorplan.py --selftest $(ECO2_CHECK_ARGS)
 
 include tools/eco2.mk
 

@@ -512,7 +512,8 @@ def spare_clusters(design):
     return clusters
 
 
-def check_spare_cells(design, clusters, directions, mix_text, failures):
+def check_spare_cells(design, clusters, directions, mix_text, failures, used=None):
+    used = used or {}
     mix = {}
     for entry in mix_text.split():
         cell, count = entry.split(":")
@@ -581,8 +582,12 @@ def check_spare_cells(design, clusters, directions, mix_text, failures):
             if master.startswith(("TIELO", "TIEHI")):
                 continue
             if master.startswith("SDF"):
-                if net_of.get((name, "D")) != ties[0]:
-                    failures.append(("spares", f"{name} D is not tied low ({net_of.get((name, 'D'), 'open')})"))
+                data = net_of.get((name, "D"))
+                if name in used:
+                    if data is None or TIE_NET.fullmatch(data):
+                        failures.append(("spares", f"{name} is listed as used, but its D is {data or 'open'}"))
+                elif data != ties[0]:
+                    failures.append(("spares", f"{name} D is not tied low ({data or 'open'})"))
                 if net_of.get((name, "SE")) not in enable:
                     failures.append(("spares", f"{name} SE is off the scan_en tree"))
                 clock = net_of.get((name, "CLK"))
@@ -596,19 +601,37 @@ def check_spare_cells(design, clusters, directions, mix_text, failures):
                 if scan_out is None or len(nets[scan_out]["pins"]) < 2:
                     failures.append(("spares", f"{name} QN drives nothing, off the scan chains"))
                     continue
-                # Hold buffers may stand on a chain link after the tree.
+                # Hold buffers may stand on a chain link after the tree. A
+                # used flop's QN also drives its new loads, and must still
+                # reach the next scan input.
                 links = [(scan_out, (name, "QN"))]
+                on_chain = False
                 while links:
                     link, source = links.pop()
                     for inst, pin in nets[link]["pins"]:
                         reader = master_of(inst)
-                        if ((inst, pin) == source or inst == "PIN" and pin.startswith("scan_out")
-                                or pin == "SI" and reader.startswith("SDF") or pin == "D" and reader.startswith("DLL")):
+                        if (inst, pin) == source:
                             continue
-                        if pin == "A" and reader.startswith(("BUF", "HB")) and net_of.get((inst, "Y")):
+                        if (inst == "PIN" and pin.startswith("scan_out") or pin == "SI" and reader.startswith("SDF")
+                                or pin == "D" and reader.startswith("DLL")):
+                            on_chain = True
+                            continue
+                        if pin == "A" and reader.startswith(("BUF", "HB")) and net_of.get((inst, "Y")) \
+                                and not SPARE.fullmatch(inst):
                             links.append((net_of[(inst, "Y")], (inst, "Y")))
                             continue
-                        failures.append(("spares", f"{name} QN reaches {inst} {pin}, off the scan chain"))
+                        if name not in used:
+                            failures.append(("spares", f"{name} QN reaches {inst} {pin}, off the scan chain"))
+                if not on_chain:
+                    failures.append(("spares", f"{name} QN reaches no scan input, off the scan chains"))
+                continue
+            if name in used:
+                for pin, way in directions[master].items():
+                    net = net_of.get((name, pin))
+                    if way == "INPUT" and (net is None or net in ties):
+                        failures.append(("spares", f"{name} is listed as used, but its {pin} is {net or 'open'}"))
+                    elif way == "OUTPUT" and (net is None or len(nets[net]["pins"]) < 2):
+                        failures.append(("spares", f"{name} is listed as used, but its {pin} drives nothing"))
                 continue
             for pin, way in directions[master].items():
                 net = net_of.get((name, pin))
@@ -616,6 +639,37 @@ def check_spare_cells(design, clusters, directions, mix_text, failures):
                     failures.append(("spares", f"{name} {pin} is not tied ({net or 'open'})"))
                 elif way == "OUTPUT" and net and len(nets[net]["pins"]) > 1:
                     failures.append(("spares", f"{name} output {pin} drives {net}, a net with loads"))
+
+
+def read_used_spares(path, design, failures):
+    """Spares that a metal change took, as its edit lists them: name, cell."""
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) not in (2, 3) or not SPARE.fullmatch(fields[0]):
+            raise CheckError(f"{path}: cannot read line: {line}")
+        used[fields[0]] = fields[1]
+        master = design["components"].get(fields[0], {}).get("master")
+        if master != fields[1]:
+            failures.append(("spares", f"{fields[0]} is listed as {fields[1]}, the layout has {master or 'no such cell'}"))
+    if not used:
+        raise CheckError(f"{path} lists no spare")
+    print(f"  {len(used)} spares listed as used in {path}")
+    return used
+
+
+def report_spares_left(clusters, used):
+    print("  spares left, by cluster:")
+    for cluster, members in sorted(clusters.items()):
+        left = {}
+        for name, component in members.items():
+            cell = re.sub(r"_ASAP7_75t_\w+$", "", component["master"])
+            if name not in used and not cell.startswith(("TIELO", "TIEHI")):
+                left[cell] = left.get(cell, 0) + 1
+        taken = sum(1 for name in members if name in used)
+        print(f"    {cluster}: {taken} taken; left " + " ".join(f"{cell}:{count}" for cell, count in sorted(left.items())))
 
 
 def check_spare_places(design, clusters, sizes, classes, settings, failures):
@@ -835,8 +889,11 @@ def run_checks(args, def_path):
         clusters = spare_clusters(design)
         print(f"  {len(clusters)} clusters of {sum(len(c) for c in clusters.values())} cells, mix {args.spare_mix}")
         if clusters:
-            check_spare_cells(design, clusters, read_lef_pins(args.lef.split()), args.spare_mix, failures)
+            used = read_used_spares(args.used_spares, design, failures) if args.used_spares else {}
+            check_spare_cells(design, clusters, read_lef_pins(args.lef.split()), args.spare_mix, failures, used)
             check_spare_places(design, clusters, sizes, classes, settings, failures)
+            if args.used_spares:
+                report_spares_left(clusters, used)
         else:
             failures.append(("spares", "no spare cells, though a spare mix is given"))
     if args.revision:
@@ -845,7 +902,7 @@ def run_checks(args, def_path):
     return failures
 
 
-def mutate(text, mutation, distance=0.0, field=""):
+def mutate(text, mutation, distance=0.0, field="", skip=()):
     nets = section(text, "NETS")
     if mutation == "pin off its track":
         changed = re.sub(r"(- eb_sum1_out\[0\] [^;]*?(?:PLACED|FIXED) \( -?\d+ )(-?\d+)",
@@ -864,7 +921,8 @@ def mutate(text, mutation, distance=0.0, field=""):
         changed = re.sub(rf" \( {name} \S+ \)", "", changed)
     elif mutation == "spare output with a load":
         # The load is taken off a flop's data input, which no other check follows.
-        name = re.search(r"^ *- (spare_c\d\d_\d+) (?:INV|BUF)\S+ ", text, re.M).group(1)
+        name = next(m.group(1) for m in re.finditer(r"^ *- (spare_c\d\d_\d+) (?:INV|BUF)\S+ ", text, re.M)
+                    if m.group(1) not in skip)
         load = re.search(r" \( ((?!spare_|scan_)[^\s()]+) D \)", nets).group(0)
         changed = text.replace(load, "", 1)
         changed = changed.replace("\nEND NETS", f"\n    - {name}_out ( {name} Y ){load} ;\nEND NETS", 1)
@@ -917,14 +975,33 @@ def selftest(args):
         expected["revision pair apart"] = ("revision", "apart")
     distance = 3 * float(settings.get("SPARE_REACH") or settings.get("SPARE_UNIT_REACH") or 30)
 
+    # mutations of a metal change's list of used spares
+    lists = {}
+    taken = set()
+    if args.used_spares:
+        listed = Path(args.used_spares).read_text().splitlines()
+        used = [line for line in listed if SPARE.match(line)]
+        taken = {line.split()[0] for line in used}
+        free = next(m.group(0) for m in re.finditer(r"^ *- (spare_c\d\d_\d+) (?!TIE)(\S+) ", text, re.M)
+                    if m.group(1) not in taken)
+        lists["unused spare listed"] = ("spares", "listed as used", listed + [" ".join(free.split()[1:3])])
+        lists["used spare not listed"] = ("spares", "not tied|off the scan chain", [l for l in listed if l != used[0]])
+        for mutation, (kind, pattern, _) in lists.items():
+            expected[mutation] = (kind, pattern)
+
     base = {kind for kind, _ in run_checks(args, args.def_file)}
     missed = 0
     with tempfile.TemporaryDirectory() as folder:
         for mutation, (kind, pattern) in expected.items():
-            path = Path(folder) / "mutated.def"
-            path.write_text(mutate(text, mutation, distance, args.revision))
             print(f"self-test: {mutation}")
-            found = run_checks(args, path)
+            if mutation in lists:
+                path = Path(folder) / "used_spares.txt"
+                path.write_text("\n".join(lists[mutation][2]) + "\n")
+                found = run_checks(argparse.Namespace(**dict(vars(args), used_spares=str(path))), args.def_file)
+            else:
+                path = Path(folder) / "mutated.def"
+                path.write_text(mutate(text, mutation, distance, args.revision, taken))
+                found = run_checks(args, path)
             matching = [m for k, m in found if k == kind and re.search(pattern, m)]
             if matching and kind not in base:
                 print(f"self-test: {mutation}: caught by {kind} ({matching[0]})")
@@ -954,6 +1031,7 @@ def main():
     parser.add_argument("--spare-mix", default="", help="cluster mix, such as INVx2:2 BUFx2:1")
     parser.add_argument("--revision", default="", help="instance of the revision field")
     parser.add_argument("--final", action="store_true", help="the layout is filled: leave out utilization")
+    parser.add_argument("--used-spares", default="", help="spares that a metal change took, as its edit lists them")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     try:
