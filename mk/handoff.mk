@@ -10,6 +10,23 @@ HANDOFF_WORK := $(OUT)/handoff
 FINAL_STAGE ?= fill
 FINAL_DB := $(OUT)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 FINAL_NETLIST := $(OUT)/$(FINAL_STAGE)/$(FINAL_STAGE).v
+HANDOFF_GDS ?= $(GDS_FILE)
+
+# Release 2.1 hands off the top after ECO 2, with release 2.0's tile.
+# HANDOFF_RELEASE=2.0 hands off release 2.0's top instead.
+HANDOFF_RELEASE ?= 2.1
+ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF_REVISION := 0x02 (release 2.1)
+HANDOFF_TOP_DIR := louvar_cpr_eco2
+HANDOFF_TOP_SETTINGS = OUT=$(BUILD_ROOT)/$(HANDOFF_TOP_DIR) FINAL_STAGE=eco_route \
+  HANDOFF_GDS=$(BUILD_ROOT)/$(HANDOFF_TOP_DIR)/eco_gds/louvar_cpr.gds
+else ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_REVISION := 0x01 (release 2.0)
+HANDOFF_TOP_DIR := louvar_cpr
+HANDOFF_TOP_SETTINGS =
+else
+$(error HANDOFF_RELEASE is 2.1 or 2.0)
+endif
 SPEF_CORNERS := ss ff tt
 
 # A level that a parent places hands off the LEF and Liberty of its own
@@ -148,7 +165,7 @@ BLOCK_LEVELS := $(BLACKBOXES)
 
 handoff_views = \
   database|$(FINAL_DB) \
-  view|gds|gds/$(TOP).gds|$(GDS_FILE) \
+  view|gds|gds/$(TOP).gds|$(HANDOFF_GDS) \
   view|verilog|verilog/$(TOP).v|$(FINAL_NETLIST) \
   view|lef|lef/$(TOP).lef|$(VIEW_LEF) \
   $(foreach corner,$(VIEW_CORNERS),view|lib|lib/$(TOP)_$(corner).lib|$(VIEW_DIR)/$(TOP)_$(corner).lib) \
@@ -156,9 +173,9 @@ handoff_views = \
   $(foreach file,$(HANDOFF_SDCS),view|sdc|sdc/$(notdir $(file))|$(file)) \
   $(foreach corner,$(VIEW_CORNERS),liberty|lib/$(TOP)_$(corner).lib|$(TOP)|$(corner)|$(notdir $(VIEW_DB))) \
   views_sdc|$(VIEW_SDC) \
-  fresh|$(dir $(GDS_FILE))inputs.sha|$(FINAL_DB) \
+  fresh|$(dir $(HANDOFF_GDS))inputs.sha|$(FINAL_DB) \
   fresh|$(HANDOFF_SDC_DIR)/inputs.sha|$(FINAL_DB) \
-  $(foreach file,$(MACRO_GDS),fresh|$(dir $(GDS_FILE))inputs.sha|$(file)) \
+  $(foreach file,$(MACRO_GDS),fresh|$(dir $(HANDOFF_GDS))inputs.sha|$(file)) \
   $(foreach file,$(sort $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF)),fresh|$(OUT)/$(FINAL_STAGE)/inputs.sha|$(file)) \
   $(if $(filter $(LEVEL),$(PLACED_LEVELS)),fresh|$(OUT)/abstract/inputs.sha|$(ABSTRACT_DB)) \
   $(foreach block,$(BLOCK_LEVELS),flat|verilog/$(TOP)_flat.v|$(FINAL_NETLIST)|$(BUILD_ROOT)/$(block)/fill/fill.v) \
@@ -177,13 +194,14 @@ handoff-level: $(SPEF_FILES) $(HANDOFF_SDCS) $(if $(filter $(LEVEL),$(PLACED_LEV
 # The manifest names the revision that INFO[31:24] reads, which the
 # revision field's tie cells set (doc/interface.rst, Revisions).
 HANDOFF_LEVELS := $(TILE_LEVEL) $(TOP_LEVEL)
-HANDOFF_REVISION := 0x01 (release 2.0)
+HANDOFF_SETTINGS_$(TOP_LEVEL) = $(HANDOFF_TOP_SETTINGS)
+HANDOFF_LISTS := $(BUILD_ROOT)/$(TILE_LEVEL)/handoff/views.txt $(BUILD_ROOT)/$(HANDOFF_TOP_DIR)/handoff/views.txt
 HANDOFF_GATHER = python3 scripts/handoff_gather.py --out $(HANDOFF_DIR) \
-  --revision "$(HANDOFF_REVISION)" $(foreach level,$(HANDOFF_LEVELS),--list $(BUILD_ROOT)/$(level)/handoff/views.txt)
+  --revision "$(HANDOFF_REVISION)" $(foreach list,$(HANDOFF_LISTS),--list $(list))
 
 # The tile goes first, as the top's checks read its views.
 handoff:
-	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
+	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) $(HANDOFF_SETTINGS_$(level)) &&) true
 	$(HANDOFF_GATHER)
 
 # older name
@@ -192,7 +210,7 @@ handoff-all: handoff
 # The self-test gathers as above, then checks copies of the lists with
 # one fault each, which must all be caught.
 handoff-selftest:
-	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
+	+@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) $(HANDOFF_SETTINGS_$(level)) &&) true
 	@$(call run_check,$(CHECKS_DIR)/handoff_selftest.txt,$(HANDOFF_GATHER) --selftest $(CHECKS_DIR)/handoff_selftest)
 
 # timing of the hand-off views
@@ -222,12 +240,12 @@ HANDOFF_TIMING_ARGS = --top $(TOP) --handoff $(HANDOFF_DIR) --signoff $(OUT)/sig
 
 handoff-timing:
 	+@failed=""; \
-	$(foreach level,$(HANDOFF_LEVELS),$(call run_step,level-handoff-timing LEVEL=$(level));) \
+	$(foreach level,$(HANDOFF_LEVELS),$(call run_step,level-handoff-timing LEVEL=$(level) $(HANDOFF_SETTINGS_$(level)));) \
 	$(call report_steps,hand-off timing)
 
 handoff-timing-selftest:
 	+@failed=""; \
-	$(foreach level,$(HANDOFF_LEVELS),$(call run_step,level-handoff-timing-selftest LEVEL=$(level));) \
+	$(foreach level,$(HANDOFF_LEVELS),$(call run_step,level-handoff-timing-selftest LEVEL=$(level) $(HANDOFF_SETTINGS_$(level)));) \
 	$(call report_steps,hand-off timing self-test)
 
 HANDOFF_MENDED_LIBS = $(filter $(KIT_MENDED_DIR)/%,$(call mended_libs,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)))

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Share of a die that the DRC windows of one or more sign-off runs checked."""
+"""Share of a die, and of chosen nets' wires, that the DRC windows of sign-off runs checked."""
 
 import argparse
+import re
 import statistics
 import sys
 from pathlib import Path
@@ -29,9 +30,58 @@ def window_of(path):
     return kdb.Box(*(int(statistics.median(edge[side] for edge in edges)) for side in range(4))), layout.dbu
 
 
+def net_wires(def_path, names):
+    """Each chosen net's routed segments in the DEF, as boxes of zero width in DEF units."""
+    text = Path(def_path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    wires = {}
+    for block in nets.split(";"):
+        found = re.match(r"\s*-\s+(\S+)", block)
+        if not found or found.group(1).replace("\\", "") not in names:
+            continue
+        name = found.group(1).replace("\\", "")
+        segments = []
+        for route in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)([^\n]*)", block):
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route[1]):
+                x = points[-1][0] if x == "*" else int(x)
+                y = points[-1][1] if y == "*" else int(y)
+                points.append((x, y))
+            segments += [(a, b) for a, b in zip(points, points[1:]) if a != b]
+        wires[name] = segments
+    missing = sorted(set(names) - set(wires))
+    if missing:
+        raise SystemExit(f"drc_coverage: no net {missing[0]} in {def_path}")
+    return wires, units
+
+
+def net_coverage(def_path, names, checked, dbu):
+    """Print the length of each net's wire inside the checked windows."""
+    wires, units = net_wires(def_path, names)
+    scale = 1.0 / (units * dbu)
+    covered_nets = 0
+    for name in sorted(wires):
+        total = inside = 0.0
+        for (x1, y1), (x2, y2) in wires[name]:
+            box = kdb.Box(int(min(x1, x2) * scale), int(min(y1, y2) * scale),
+                          int(max(x1, x2) * scale), int(max(y1, y2) * scale))
+            length = (box.width() + box.height()) * dbu
+            total += length
+            for part in (kdb.Region(box.enlarged(1, 1)) & checked).each():
+                clipped = part.bbox()
+                inside += (max(clipped.width(), clipped.height()) - 2) * dbu
+        share = 100.0 * inside / total if total else 0.0
+        covered_nets += inside > 0
+        print(f"  {name}: {total:.1f} um of wire, {inside:.1f} um ({share:.0f}%) inside the windows")
+    print(f"{covered_nets} of {len(wires)} nets have wire inside the windows")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", required=True, help="die width and height in um, as W,H")
+    parser.add_argument("--def", dest="def_file", help="layout whose nets are measured")
+    parser.add_argument("--nets", help="file of net names, one a line, whose wires are measured")
     parser.add_argument("runs", nargs="+", help="sign-off output folders that ran drc")
     args = parser.parse_args()
     width, height = (float(value) for value in args.die.split(","))
@@ -49,6 +99,12 @@ def main():
         checked = (checked + region).merged()
         print(f"{run}: {len(paths)} windows, {region.merged().area() * dbu * dbu:.0f} um2; "
               f"together {checked.area() * dbu * dbu:.0f} um2, {100.0 * checked.area() * dbu * dbu / die:.1f}% of the die")
+    if args.nets:
+        if not args.def_file:
+            raise SystemExit("drc_coverage: --nets needs --def")
+        names = [line.split()[0] for line in Path(args.nets).read_text().splitlines()
+                 if line.strip() and not line.startswith("#")]
+        net_coverage(args.def_file, names, checked, dbu)
     return 0
 
 
