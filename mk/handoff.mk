@@ -223,9 +223,12 @@ handoff-selftest:
 # in the router). Each run is timed twice: on sign-off's own parasitics of the layout,
 # where only the reference registers can differ (about 1 ps on the tile),
 # and on the handed-off SPEF. The router's extraction, which that SPEF
-# comes from, reads the tile's shift setup at SS 9.5 ps better than
-# sign-off's and the top's clk to axi_clk crossings 5.6 ps better, so the
-# second tolerance, HANDOFF_SPEF_TOLERANCE, is wider.
+# comes from, reads about 10% more wire capacitance than sign-off's
+# extractor from the same rules (18.6% on M2, 6% on M3 to M5), so the
+# second tolerance, HANDOFF_SPEF_TOLERANCE, is wider. The tile's shift
+# setup at SS still reads 10.5 ps apart on a 2.5 ns path and fails it.
+# The SPEF stays the router's, because the tile's timing views were
+# written on that extraction.
 HANDOFF_TIMER := sta -no_splash -exit
 HANDOFF_SLACK_TOLERANCE := 2
 HANDOFF_SPEF_TOLERANCE := 10

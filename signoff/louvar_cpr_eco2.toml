@@ -62,6 +62,25 @@ reason = "scan data reach only the scan inputs of flops, which functional mode n
 # Faults of ECO 2, planted in the ECO's patched copy of the RTL. The
 # release's own faults patch the released RTL, which this configuration
 # does not read; release 2.0's configuration keeps them.
+[[fault]]
+patch = "tests/faults/eco2_slip_off_ignored.patch"
+fails = "bench:run/test=slip_off"
+
+[[fault]]
+patch = "tests/faults/eco2_slip_off_reset_one.patch"
+fails = "bench:run/test=slip_off"
+
+[[fault]]
+patch = "tests/faults/eco2_slip_off_unread.patch"
+fails = "bench:run/test=slip_off"
+
+[[fault]]
+patch = "tests/faults/eco2_slip_off_first_edge.patch"
+fails = "bench:run/test=slip_off"
+
+[[fault]]
+patch = "tests/faults/eco2_revision_one.patch"
+fails = "bench:run/test=workload"
 
 # ECO 2 starts from a copy of the top's filled layout and changes metal
 # alone: the revision field, and the spare flops and gates of SLIP_OFF
