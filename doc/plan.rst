@@ -488,3 +488,114 @@ A revision moved in metal comes with patches in ``eco/`` of the top's
 ``REVISION`` parameter, of the model's revision and of the bench's
 ``REVISION_SPEC``, which the locked bench holds at 0x01; the new netlist
 is proved against the patched RTL, as ``make metal-trial`` does at 0x02.
+
+ECO 2: SLIP_OFF in metal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with ECO 2 made in metal on its top: the bit
+``FORMAT[1]`` (``SLIP_OFF``, :doc:`interface`, section Holding the
+correction off) and revision 2. The tile and every base layer of the top
+are release 2.0's. The change is the patches of ``eco/eco2`` on a copy of
+the released RTL, model and bench, and ``flow/eco2/edit.tcl`` on a copy of
+the top's filled database (``make eco2``). It adds two registers, each on
+a spare flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock and place
+     - why there
+   * - ``u_axi.slip_off``
+     - ``axi_clk``, a spare flop of the slave's clusters (x = 9 um)
+     - It is an AXI register like ``FORMAT[0]``, written and reset on
+       ``axi_clk`` and read back by the slave, so it stands beside
+       ``FORMAT``'s flop and the slave's write enable, reset and read
+       data logic.
+   * - ``u_slip.slip_on``
+     - ``clk``, a spare flop of the quadrant unit's clusters (x = 301 um)
+     - It is the core's copy, kept as an enable, and gates the pair
+       logic of the slip detector, whose stored pilot valid stands there.
+       Its ``QN`` is ``SLIP_OFF`` itself, the polarity that the gate
+       needs.
+
+The copy makes the block's one new clock crossing, from ``axi_clk`` to
+``clk``. Every ``axi_clk`` edge is a ``clk`` edge, so it is timed as a
+synchronous path of one core period, as the configuration copies in
+``cpr_config`` are. The copy is over 400 um from the slave's flop, further
+than a flop's ``QN`` can drive within the slew and load limits, so the
+path runs through three spare buffers (in the slave's cluster, in the
+south strip and in the north strip), each within 200 um of the one
+before. Putting the copy beside the slave would have been a shorter
+crossing, but the slave's clusters are clocked by ``axi_clk``, and the
+long path would then have ended in the pair logic itself.
+
+The copy is loaded at the core edge after the write's handshake edge, so
+a pair is judged with the new value when its slip would be counted at
+``e + 2`` or later. The copy has no reset: after power-up it holds an
+unknown value until the first core edge after the AXI reset, and no pair
+can fire that early, because a pilot takes 24 cycles to reach the pair
+logic and the core reset clears the stored pilot.
+
+The new gates are spares of the clusters beside each register:
+
+* the next state of ``slip_off``: an inverter for its value, an AOI22 of
+  the write enable and the write data with the enable's complement and
+  the value, all of which ``FORMAT``'s flop already uses, and a NOR2 with
+  the reset's complement from an inverter that the slave already has;
+* the read-back in ``FORMAT[1]``: a NOR2 of the two terms of the address
+  decode that ``FORMAT[0]``'s read uses, a NAND2 and an inverter for the
+  term, and an AO22 on the read data flop's hold pair, because the read
+  value itself comes through the late address decode and is left as it
+  was;
+* a NOR2 and an inverter that gate the stored pilot's valid with the
+  copy, on the two pins of the pair logic that read it.
+``flow/eco2/edit.tcl`` finds each net by query on the released netlist and
+stops if a structure is not as expected.
+
+Spares left after ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 takes 14 spares: 2 flops and 12 gates. The floorplan check on the
+ECO's layout (``make eco2-check``) checks the taken ones as used, holds the
+rest to the rules of section Spare cells, and prints what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - serves
+     - taken
+     - left (tie cells aside)
+   * - ``spare_c00``
+     - AXI slave
+     - 5
+     - BUFx2, INVx2, 2 NAND2x1, OAI22x1, 2 SDFHx1
+   * - ``spare_c01``
+     - AXI slave
+     - 4
+     - AO22x1, AOI22x1, INVx2, NAND2x1, 2 NOR2x1, OAI22x1, SDFHx1
+   * - ``spare_c04``
+     - quadrant unit
+     - 2
+     - AO22x1, AOI22x1, BUFx2, INVx2, 2 NAND2x1, NOR2x1, OAI22x1, 2 SDFHx1
+   * - ``spare_c05``
+     - quadrant unit
+     - 1
+     - all but one SDFHx1
+   * - ``spare_c06``
+     - south strip
+     - 1
+     - all but the BUFx2
+   * - ``spare_c08``
+     - north strip
+     - 1
+     - all but the BUFx2
+   * - the other five
+     - slip detector, strips, east column
+     - 0
+     - all 12 gates and 2 flops each
+
+The slave thus keeps 12 gates and 3 flops within reach, enough for one
+more register bit or a small decode change, but not for a second bit with
+its own read-back and core copy.
