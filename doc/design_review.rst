@@ -470,3 +470,219 @@ unchanged). The findings are in what checks them and in equivalence.
      - No change while the margin is 15 um. If a rebuild moves the unit
        farther, the check fails.
      - ``make check LEVEL=louvar_cpr`` (unit reach)
+
+ECO 2 review: SLIP_OFF in metal
+-------------------------------
+
+ECO 2 (``FORMAT[1]``, ``SLIP_OFF``, and revision 2, made in metal from
+spares on release 2.0's top) was reviewed against the requirements, the new
+text of :doc:`interface` and the change as built. That is the RTL patch,
+the edit and route scripts, and the routed layout with its equivalence runs,
+its sign-off run of ``frozen``, ``slack``, ``electrical`` and ``clocks`` in
+both modes, and its own checks. The cases worked were a write of the bit
+around the two pilots of a pair, both resets with the bit set, the crossing
+from ``axi_clk`` to ``clk`` at SS and FF in both modes, hold on the new
+paths where no cell can be added, the scan path and the four-state power-up
+of the two spare flops put to use, and the pairing in equivalence. The edge
+cases were worked cycle by cycle in a simulation of the patched slave,
+divider and slip detector, and the crossing was timed again with static
+timing on the sign-off run's layout and parasitics. The RTL patch does what
+the specification says in every case worked, and no serious fault was
+found. The findings are in what the flow reports, in checks that the edit
+leaves to later steps, and in the text that drivers need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A write of ``SLIP_OFF`` near a pair whose second pilot's slip would
+       be counted at edge C, with the handshake edge e from C - 5 to C + 2,
+       for writes of 1 and of 0 and for C on and off an ``axi_clk`` edge,
+       and a write between the two pilots of a pair 9 cycles apart in each
+       direction. A pair counted at e + 1 or earlier takes the old value,
+       and one counted at e + 2 or later the new one. A held pair keeps its
+       second pilot's error, and after a write of 0 the next pilot with the
+       same error fires. A write with ``s_axi_wstrb[0]`` low changes
+       nothing. This is the rule of :doc:`interface`, section Holding the
+       correction off.
+     - none
+     - None needed.
+     - bench ``slip_off`` of ECO 2's bench patch (pairs at e + 1 and e + 2
+       of writes of 1 and 0, straddling pairs), which passes on the patched
+       RTL; model checks ``test_slip_off_*``
+   * - E2
+     - Both resets with the bit at 1. A core reset of 8 cycles in
+       mid-traffic leaves ``SLIP_OFF`` at 1, because ``axi_clk`` stops and
+       the copy keeps sampling the unchanged slave flop, and a pair after
+       it is held. An AXI reset clears the bit at its first low edge, which
+       acts as the edge e of a write of 0 (a pair counted at e + 1 held, one
+       at e + 3 corrected).
+     - none
+     - None needed.
+     - bench ``slip_off`` (a core reset that keeps the bit, pairs at e + 1
+       and e + 2 of an AXI reset); model checks of both resets
+   * - E3
+     - The crossing from ``u_axi.slip_off`` (``spare_c01_10``, x = 9 um)
+       through three spare BUFx2 to ``u_slip.slip_on`` (``spare_c05_10``,
+       x = 301 um). At SS in ``func`` the launch clock reaches the slave's
+       flop at 521.5 ps, the capture clock reaches the copy at 430.2 ps, and
+       the data arrive at 959.6 ps. In ``shift`` both flops run on ``clk``,
+       and the data pin stays timed with ``scan_en`` high. Slack in ps:
+
+       ====== ======= ======= ====== ======
+       mode   setup   setup   hold   hold
+              SS      FF      SS     FF
+       ====== ======= ======= ====== ======
+       func   +83.5   +330.2  +315.4 +186.6
+       shift  +4458.5 +4674.8 +295.8 +186.8
+       ====== ======= ======= ====== ======
+
+       The copy thus never takes the new value at e itself. The first hop,
+       about 180 um to the south strip, gives the top's worst slew, 236 ps
+       at SS against the limit of 320 ps.
+     - none
+     - None needed.
+     - sign-off ``slack`` and ``electrical`` of the ECO in both modes at
+       SS, TT and FF
+   * - E4
+     - The flow's report of the new paths (``eco_timing.rpt``) covers
+       ``func`` alone, at SS and FF, with the layout's constraints, which
+       leave ``scan_en`` free. Neither ``shift`` nor TT is in it. Its
+       hold row for ``spare_c01_10`` (+21.3 ps at FF) is the scan link to
+       ``u_axi.ring[13]``, and the crossing shows only in the buffers'
+       rows. Its crossing setup at SS (+95.2 ps) is 11.7 ps better than
+       sign-off's. The least hold of a new path, from ``s_axi_aresetn``
+       into ``spare_c01_10/D`` at +16.6 ps in ``shift`` at FF, is seen by
+       sign-off alone.
+     - minor
+     - The route step also reports the paths through each used spare in
+       ``shift`` with the shift constraints, and the ECO's record quotes
+       sign-off's figures rather than the flow's.
+     - sign-off ``slack`` of the ECO in both modes; the flow's report: not
+       covered
+   * - E5
+     - Hold on the new paths, where a miss could be mended by wiring
+       alone. The least margins at FF are ``s_axi_aresetn`` into
+       ``slip_off`` +16.6 ps in ``shift``, where the AXI inputs are timed
+       against ``clk``, the flop's own hold loop +44.1 ps, the read-back
+       into ``s_axi_rdata[1]`` +82.2 ps, the copy through the pair gate into
+       the slip counters +91.0 ps and the crossing +186.6 ps. The scan
+       links out of the two flops rose from +13.2 and +14.4 ps in release
+       2.0 to +16.0 and +20.4 ps with the new loads on ``QN``. The top's
+       setup slack (+7.58 ps at SS) is the release's.
+     - none
+     - None needed.
+     - sign-off ``slack`` of the ECO in both modes
+   * - E6
+     - The router changed the wiring of 81 nets, as sign-off ``frozen``
+       counts them, but the edit's list of nets routed again, which the DRC
+       coverage measure reads, names 36. The other 45 include ``test_mode``
+       and three clock nets: ``clknet_3_0__f__07759_`` and
+       ``clknet_leaf_5__07759_`` of the AXI tree (a leaf with
+       ``u_axi.ring[2]`` to ``ring[9]`` and ``s_axi_rdata[1]`` on it), and
+       ``clknet_leaf_141_clk`` of the configuration copies. The top's least
+       hold (``shift``, FF, ``s_axi_rready`` to ``u_axi.s_axi_rvalid``)
+       went from +4.453 to +4.407 ps. DRC windows drawn on the listed nets
+       miss the rest.
+     - minor
+     - The list is written from a comparison of the routed DEF with the
+       start DEF, so that it names every net whose wiring changed, and the
+       DRC windows are drawn over all of them.
+     - not covered (``frozen`` counts the nets without naming them, and
+       the ECO's DRC has not run)
+   * - E7
+     - The edit matches structures by query and stops on most surprises,
+       but three matches can go wrong without stopping. The read strobe of
+       ``s_axi_rdata[1]`` is taken as the pin whose register cone lacks
+       ``u_axi.ring[1]``, and the cone is cut at 400 nets, so a cut that
+       hides ``ring[1]`` gives the last pin. The NOR of two decode terms is
+       assumed to select address 0x04 and is not checked. The pair gate
+       moves every load of ``stored_valid``'s ``QN`` except its next state
+       and a direct ``SI``, so a hold buffer on that chain link (as
+       ``hold32619`` sits on the link of ``s_axi_rdata[1]``) would be moved
+       onto the gated net. None of them occurs on this netlist.
+     - minor
+     - The edit stops unless exactly one pin lacks ``ring[1]`` in a cone
+       that ended below the cut, and it follows buffers from ``QN`` to the
+       next ``SI`` before it leaves a load in place, as the floorplan
+       check's chain rule does.
+     - ``make eco2-equiv`` finds the first two, ``make eco2-scan-shift``
+       the third
+   * - E8
+     - Scan path of the two flops put to use. Each stays where it was:
+       ``spare_c01_10`` in chain 9 between ``u_axi.ring[8]`` and
+       ``u_axi.ring[13]``, and ``spare_c05_10`` in chain 10 between two
+       flops of ``u_quadrant.queue``. Their data inputs now carry the
+       function and their ``QN`` also drives the new gates. Chains 8 to 11
+       keep 805 flops each and their inversion, and the shift of all
+       twelve chains on the ECO's netlist passes.
+     - none
+     - None needed.
+     - ``make eco2-scan-shift``; sign-off ``slack`` in ``shift``
+   * - E9
+     - Four-state power-up of the copy, which has no reset. If u is the
+       first edge that samples ``rst_n`` high, the AXI reset acts at u + 2
+       and the copy is known from u + 3. The stored pilot's valid is cleared
+       by the core reset and first set 24 edges after the first pilot's
+       input cycle, so no pair can fire while the copy is unknown. In the
+       netlist the new NOR2 gives 0 while the stored valid's ``QN`` is 1,
+       whatever the copy holds. The four-state run ``reset_both`` on the
+       patched RTL has no unknown control output in 2,594 cycles. Only a
+       power-up without the AXI reset, which :doc:`interface` forbids,
+       leaves the bit unknown, as it leaves ``FORMAT[0]`` and ``RING``.
+     - none
+     - None needed.
+     - ``make eco2-four-state``; the netlist in four states (sign-off
+       ``gatesim`` of the ECO): open
+   * - E10
+     - The proof of the routed netlist against the patched RTL at revision
+       2 is equivalent with registers free, not paired one to one: 3,200
+       registers on each side, 7,299 points compared, ``scan_en`` held at
+       0, glitches not looked for and the RTL's power-up state free. The
+       names given to the two used flops do not bind the proof, and they
+       show only in the diagnoses of the runs against release 2.0
+       (registers without a partner). Both of those runs differ, at
+       revision 1 first on ``s_axi_rdata[24]`` and at revision 2 first on
+       ``u_tile[0].lane_quadrant[9]``, behind the pair gate. What the proof
+       leaves out is covered by E3, E8 and E9. The working folder also
+       holds ``paired.log``, an undecided run of an earlier copy of the
+       script, which the script neither writes nor clears.
+     - minor
+     - The script clears its whole working folder, so that only the three
+       runs that it makes are left.
+     - ``make eco2-equiv``
+   * - E11
+     - A write of ``FORMAT`` with ``s_axi_wstrb[0]`` high sets both bits,
+       so a driver that changes the format by writing 0x1 clears
+       ``SLIP_OFF`` (seen in the simulation), and software written for
+       revision 0 or 1 that writes a one into bit 1 now holds the
+       correction off. :doc:`interface` says neither, and nowhere asks for
+       unused bits to be written as 0.
+     - minor
+     - Section Holding the correction off states that a write of
+       ``FORMAT`` writes both bits, so that you change one of them by a
+       read, a change and a write, and section Registers states that unused
+       bits must be written as 0.
+     - bench ``slip_off`` (``FORMAT`` in every combination and under every
+       strobe) for the behaviour; the text: not covered
+   * - E12
+     - ``SLIP_OFF`` against ``SLIP_CLEAR``. Two writes cannot share a
+       handshake edge, so a clear written after a write of 1 at e has its
+       edge at e + 2 or later and clears at e + 3 or later, after the last
+       slip that the old value lets count (e + 1). The counters then stay
+       0 while the bit is 1. The two rules of :doc:`interface` give this
+       without a new sentence.
+     - none
+     - None needed.
+     - not covered (no run writes both)
+
+Not run for this review: the ECO's sign-off checks other than the four
+above (among them ``equiv``, ``gatesim``, ``crossings``, ``antenna``,
+``drc``, ``lvs`` and ``ir``), the netlist in four states, and
+``make eco2-check``.
