@@ -30,6 +30,25 @@ def window_of(path):
     return kdb.Box(*(int(statistics.median(edge[side] for edge in edges)) for side in range(4))), layout.dbu
 
 
+def net_routes(def_path):
+    """Each net's routing statement in a DEF, with spacing made even."""
+    text = Path(def_path).read_text()
+    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    routes = {}
+    for block in nets.split(";"):
+        found = re.match(r"\s*-\s+(\S+)", block)
+        if found:
+            routes[found.group(1).replace("\\", "")] = " ".join(block.split())
+    return routes
+
+
+def changed_nets(start_path, def_path):
+    """Nets whose wiring differs between a start layout and a changed one."""
+    start = net_routes(start_path)
+    final = net_routes(def_path)
+    return sorted(name for name, route in final.items() if start.get(name) != route)
+
+
 def net_wires(def_path, names):
     """Each chosen net's routed segments in the DEF, as boxes of zero width in DEF units."""
     text = Path(def_path).read_text()
@@ -82,6 +101,7 @@ def main():
     parser.add_argument("--die", required=True, help="die width and height in um, as W,H")
     parser.add_argument("--def", dest="def_file", help="layout whose nets are measured")
     parser.add_argument("--nets", help="file of net names, one a line, whose wires are measured")
+    parser.add_argument("--start", help="layout before a metal change: measure every net whose wiring differs")
     parser.add_argument("runs", nargs="+", help="sign-off output folders that ran drc")
     args = parser.parse_args()
     width, height = (float(value) for value in args.die.split(","))
@@ -99,11 +119,19 @@ def main():
         checked = (checked + region).merged()
         print(f"{run}: {len(paths)} windows, {region.merged().area() * dbu * dbu:.0f} um2; "
               f"together {checked.area() * dbu * dbu:.0f} um2, {100.0 * checked.area() * dbu * dbu / die:.1f}% of the die")
-    if args.nets:
+    if args.nets or args.start:
         if not args.def_file:
-            raise SystemExit("drc_coverage: --nets needs --def")
-        names = [line.split()[0] for line in Path(args.nets).read_text().splitlines()
-                 if line.strip() and not line.startswith("#")]
+            raise SystemExit("drc_coverage: --nets and --start need --def")
+        names = []
+        if args.nets:
+            names = [line.split()[0] for line in Path(args.nets).read_text().splitlines()
+                     if line.strip() and not line.startswith("#")]
+            print(f"{len(names)} nets listed in {args.nets}")
+        if args.start:
+            changed = changed_nets(args.start, args.def_file)
+            print(f"{len(changed)} nets wired otherwise than in {args.start}, "
+                  f"{len(set(changed) - set(names))} of them not listed")
+            names = sorted(set(names) | set(changed))
         net_coverage(args.def_file, names, checked, dbu)
     return 0
 
