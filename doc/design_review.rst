@@ -665,12 +665,11 @@ leaves to later steps, and in the text that drivers need.
        correction off. :doc:`interface` says neither, and nowhere asks for
        unused bits to be written as 0.
      - minor
-     - Section Holding the correction off states that a write of
-       ``FORMAT`` writes both bits, so that you change one of them by a
-       read, a change and a write, and section Registers states that unused
-       bits must be written as 0.
+     - Section Holding the correction off now states that a write of
+       ``FORMAT`` writes both bits, so that a write changing one carries the
+       other, and that unused bits must be written as 0.
      - bench ``slip_off`` (``FORMAT`` in every combination and under every
-       strobe) for the behaviour; the text: not covered
+       strobe) for the behaviour; the text itself is read, not tested
    * - E12
      - ``SLIP_OFF`` against ``SLIP_CLEAR``. Two writes cannot share a
        handshake edge, so a clear written after a write of 1 at e has its

@@ -392,9 +392,13 @@ matter:
   alone leaves the bit as it is, and forgets the earlier pilot as always.
 
 ``SLIP_OFF`` reads back as written, in ``FORMAT[1]``, in every read whose
-handshake edge comes after the write's. Like ``FORMAT[0]``, it is written only when
-``s_axi_wstrb[0]`` is high. In revision 1 ``FORMAT[1]`` reads 0 and a write
-of it changes nothing.
+handshake edge comes after the write's. A write of ``FORMAT`` with
+``s_axi_wstrb[0]`` high sets both bits, so a write that changes the format
+must carry the ``SLIP_OFF`` value that you want to keep, and one that
+changes ``SLIP_OFF`` must carry the format. Write the unused bits as 0:
+software that wrote ones there for revision 1 holds the correction off
+from revision 2 on. In revision 1 ``FORMAT[1]`` reads 0 and a write of it
+changes nothing.
 
 Registers
 ---------
