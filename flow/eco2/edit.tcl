@@ -293,7 +293,9 @@ lassign $hold_pair own_pin strobe_n_pin first second
 set value_pins [expr {$first eq "A1" ? {B1 B2} : {A1 A2}}]
 set strobe ""
 foreach name $value_pins {
-    if {[lsearch -glob [register_cone [pin_net $data_next $name]] {u_axi.ring\[1\]*}] < 0} {
+    set cone [register_cone [pin_net $data_next $name]]
+    if {[lsearch -glob $cone {u_axi.s_axi_arready*}] >= 0 && [lsearch -glob $cone {u_axi.ring*}] < 0} {
+        if {$strobe ne ""} { error "eco2 edit: two read strobes at read data bit 1" }
         set strobe [pin_net $data_next $name]
     }
 }
@@ -348,13 +350,22 @@ note "u_slip.slip_on: D=[$link getName] after $hops spare buffers"
 
 # gate the pair
 # The stored pilot's valid reaches the pair logic as its complement. Every
-# load of it apart from its own next state and the scan chain takes
-# ~(stored_valid & slip_on) instead.
+# load of it apart from its own next state and the scan chain, with any
+# hold buffers on that link, takes ~(stored_valid & slip_on) instead.
 set stored_n [pin_net $pair_flop QN]
 set own_next [driver [pin_net $pair_flop D]]
+proc scan_link {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} { return 0 }
+    foreach load [loads [pin_net $inst Y] [pin $inst Y]] {
+        if {![scan_link $load]} { return 0 }
+    }
+    return 1
+}
 set pair_loads {}
 foreach iterm [loads $stored_n [pin $pair_flop QN]] {
-    if {[$iterm getInst] eq $own_next || [[$iterm getMTerm] getName] eq "SI"} continue
+    if {[$iterm getInst] eq $own_next || [scan_link $iterm]} continue
     lappend pair_loads $iterm
 }
 if {![llength $pair_loads]} { error "eco2 edit: the stored pilot's valid has no load in the pair logic" }
