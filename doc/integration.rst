@@ -50,6 +50,8 @@ software can tell the releases apart before it relies on a response.
    ========  ========  ============  ==============================================
    0         1.0, 1.1  0x00042105    OKAY, reads zero, the write is ignored
    1         1.2, 2.0  0x01042105    SLVERR, reads zero, the write is ignored
+   2         2.1       0x02042105    SLVERR, reads zero, the write is ignored;
+                                     ``FORMAT[1]`` is ``SLIP_OFF``
    ========  ========  ============  ==============================================
 
 Revision 1 is release 1.1 with ECO 1 on the top (release 1.2), and release
@@ -61,6 +63,37 @@ addresses, so read the revision with a word read of 0x00: a byte read at
 0x03 answers SLVERR. The slave decodes 8 address bits. Give it a window of
 256 bytes, or have the interconnect answer DECERR above it, because a
 larger window aliases.
+
+Revision 2 (release 2.1) is release 2.0 with ECO 2 made in metal on the
+top: the bit ``SLIP_OFF`` in ``FORMAT[1]`` holds the pilot slip correction
+off, and the revision field reads 2. Its tile and every base layer of its
+top are release 2.0's, so a floorplan built for release 2.0 takes it
+unchanged. Take the top's GDS, netlist, SPEF, SDC and Liberty from the
+release 2.1 hand-off (``make handoff``, whose manifest names revision
+0x02), since its metal and its timing differ from release 2.0's.
+``make handoff HANDOFF_RELEASE=2.0`` still hands off release 2.0's top.
+
+Driving ``SLIP_OFF``
+~~~~~~~~~~~~~~~~~~~~
+
+Read ``INFO[31:24]`` first and touch ``FORMAT[1]`` only at revision 2 or
+later. A typical bring-up is:
+
+#. After the resets, write ``FORMAT`` with the format in bit 0 and 1 in
+   bit 1, so that wrong quadrant decisions of pilots while the carrier
+   loops acquire are not taken as slips.
+#. Once the loops are locked, write ``FORMAT`` with the same format and 0
+   in bit 1. Slips counted from two core edges after that write's
+   handshake edge on are corrected and counted again.
+#. Write ``SLIP_CLEAR`` if the counters must start from zero at lock.
+
+A write of ``FORMAT`` sets both bits, so carry the other bit in every
+write, and write every unused bit as 0. A driver written for revision 1
+that wrote ones into ``FORMAT[31:1]`` holds the correction off at revision
+2. An AXI reset clears ``SLIP_OFF``, and a core reset alone keeps it.
+While the bit is 1 the counters do not move and the symbols and ``Q`` take
+no pilot correction. The exact edge rule is in the interface description
+(section Holding the correction off).
 
 Spare cells
 -----------
