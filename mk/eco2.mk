@@ -17,9 +17,10 @@ ECO2_START := $(ECO2_OUT)/start/fill.odb
 ECO2_FINAL := $(ECO2_OUT)/eco_route/eco_route
 ECO2_GDS := $(ECO2_OUT)/eco_gds/louvar_cpr.gds
 ECO2_SIGNOFF := signoff/$(ECO2_LEVEL).toml
+upper = $(shell echo $(1) | tr a-z A-Z)
 export ECO2_REVISION
 
-.PHONY: eco2 eco2-src eco2-level eco2-run eco2-build eco2-equiv eco2-equiv-run eco2-check eco2-check-final eco2-check-selftest eco2-check-selftest-final \
+.PHONY: eco2 eco2-src eco2-level eco2-run eco2-build eco2-equiv eco2-equiv-run eco2-check eco2-check-final eco2-check-selftest eco2-check-selftest-final eco2-paths eco2-paths-run \
   eco2-signoff eco2-frozen eco2-slack eco2-own-checks eco2-own-checks-selftest eco2-scan-shift eco2-four-state \
   eco2-picture
 
@@ -83,6 +84,9 @@ eco2-check-selftest: eco2
 
 eco2-equiv: eco2
 	+@$(MAKE) --no-print-directory eco2-level ECO2_GOAL=eco2-equiv-run
+
+eco2-paths: eco2
+	+@$(MAKE) --no-print-directory eco2-level ECO2_GOAL=eco2-paths-run
 
 eco2-picture: eco2
 	+@$(MAKE) --no-print-directory eco2-level ECO2_GOAL=$(ECO2_OUT)/eco_gds/picture.png
@@ -163,6 +167,21 @@ eco2-build: $(SYNTH_NETLIST) $(ECO2_GDS) $(ECO2_OUT)/start/fill.def
 # apart from the rest.
 ECO2_CHECK_ARGS = --final $(subst $(CHECK_DEF),$(ECO2_FINAL).def,$(CHECK_ARGS)) \
   --used-spares $(ECO2_OUT)/eco_route/spares_used.txt
+
+# Slack of every path through a taken spare, in both modes at SS and FF,
+# on sign-off's parasitics of the ECO's layout, one corner a session.
+ECO2_PATHS_DIR := $(BUILD_ROOT)/checks/eco2/paths
+
+eco2-paths-run: $(ECO2_FINAL).def $(call mended_libs,$(LIBS_SS) $(LIBS_FF))
+	@mkdir -p $(ECO2_PATHS_DIR)
+	@$(foreach mode,func shift,$(foreach corner,ss ff,\
+	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_SDC=$(SDC_$(call upper,$(mode))) \
+	  PATHS_LIBS="$(call mended_libs,$(LIBS_$(call upper,$(corner))))" PATHS_DEF=$(ECO2_FINAL).def \
+	  PATHS_SPEF=$(ECO2_OUT)/signoff_full/parasitics/$(call upper,$(corner)).spef \
+	  PATHS_SPARES=$(ECO2_OUT)/eco_route/spares_used.txt PATHS_REPORT=$(ECO2_PATHS_DIR)/$(mode)_$(corner).txt \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/eco_paths.tcl > $(ECO2_PATHS_DIR)/$(mode)_$(corner).log 2>&1 \
+	    || { tail -20 $(ECO2_PATHS_DIR)/$(mode)_$(corner).log; exit 1; }; \
+	  cat $(ECO2_PATHS_DIR)/$(mode)_$(corner).txt;))
 
 eco2-check-final: $(ECO2_FINAL).def
 	python3 scripts/check_floorplan.py $(ECO2_CHECK_ARGS)

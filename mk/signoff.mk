@@ -29,4 +29,5 @@ signoff:
 	$(call run_step,eco2-own-checks); \
 	$(call run_step,eco2-check); \
 	$(call run_step,eco2-equiv); \
+	$(call run_step,eco2-paths); \
 	$(call report_steps,signoff)
