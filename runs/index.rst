@@ -11,7 +11,8 @@ register files' read check, to SIGNOFF PASS at both levels, and
 database (release 1.2). :doc:`release-2.0` lays both levels out again with
 spare cells and closes them, to SIGNOFF PASS at both levels in the release
 run of commit fe551f3, and :doc:`metal-trial` makes one change in metal
-alone on a copy of that top.
+alone on a copy of that top. :doc:`eco-2` makes release 2.1 from it in
+metal alone (``SLIP_OFF``, revision 2).
 ``signoff.csv`` holds the figures that the last whole sign-off run of
 each level recorded. Slacks are at SS with 5% OCV and 20 ps setup uncertainty (hold at SS and FF from
 the clock tree on). Placement and clock-tree figures use estimated wires;
@@ -203,3 +204,13 @@ that involve the SRAMs rest on their typical-only model and are estimates.
      - 0 (incremental route of 8 nets)
      - 0
      - unchanged
+   * - :doc:`eco-2`
+     - louvar_cpr (ECO 2)
+     - 748e8e4
+     - detailed route
+     - +12.0
+     - 0
+     - +4.9
+     - 0 (incremental route of the edit's 36 nets; 81 rewired)
+     - 0
+     - unchanged (3,001)
