@@ -172,7 +172,10 @@ ECO2_CHECK_ARGS = --final $(subst $(CHECK_DEF),$(ECO2_FINAL).def,$(CHECK_ARGS)) 
 # on sign-off's parasitics of the ECO's layout, one corner a session.
 ECO2_PATHS_DIR := $(BUILD_ROOT)/checks/eco2/paths
 
-eco2-paths-run: $(ECO2_FINAL).def $(call mended_libs,$(LIBS_SS) $(LIBS_FF))
+# The mended views' rule comes later in the make files, so they are made
+# from the recipe.
+eco2-paths-run: $(ECO2_FINAL).def
+	+@$(MAKE) --no-print-directory $(filter $(KIT_MENDED_DIR)/%,$(call mended_libs,$(LIBS_SS) $(LIBS_FF)))
 	@mkdir -p $(ECO2_PATHS_DIR)
 	@$(foreach mode,func shift,$(foreach corner,ss ff,\
 	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_SDC=$(SDC_$(call upper,$(mode))) \
