@@ -32,3 +32,19 @@ louvar_cpr,setup_slack_ns,0.007572
 louvar_cpr,synth_cells,11178
 louvar_cpr,timed_endpoints,22904
 louvar_cpr,wire_length_um,420059
+louvar_cpr_eco2,bench_lanes,5
+louvar_cpr_eco2,bench_latency_cycles,33
+louvar_cpr_eco2,bench_symbols_per_cycle,40
+louvar_cpr_eco2,cell_area_um2,3000.61
+louvar_cpr_eco2,core_area_um2,111578
+louvar_cpr_eco2,die_area_um2,113296
+louvar_cpr_eco2,excepted_endpoints,12
+louvar_cpr_eco2,exceptions,17
+louvar_cpr_eco2,full_rate,0
+louvar_cpr_eco2,hold_slack_ns,0.004407
+louvar_cpr_eco2,period_ns,0.666667
+louvar_cpr_eco2,power_mw,394.01
+louvar_cpr_eco2,setup_slack_ns,0.007577
+louvar_cpr_eco2,synth_cells,11163
+louvar_cpr_eco2,timed_endpoints,22908
+louvar_cpr_eco2,wire_length_um,420748
