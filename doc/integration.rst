@@ -28,13 +28,15 @@ without the clock gates' ``when`` condition on the falling ``CLK`` arc,
 as sign-off does, or the flops behind a clock gate lose their clock in
 shift mode.
 
-Release 2.0 (tag ``v2.0``, the design of commit fe551f3) is the release
-to take: one ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
-ended SIGNOFF PASS at both levels, and so did the ``--release`` runs on
-that build (Louvar-CPR release 2.0 record, section Release runs). It
-carries the spare cells and the revision field. Release 1.2 (tag
-``v1.2``) has the same function without spares. The figures below are
-release 2.0's.
+Release 2.1 (tag ``v2.1``, the design of commit 748e8e4) is the release
+to take: release 2.0's tile and top with ECO 2 made in metal on the top.
+One ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout ended
+SIGNOFF PASS at the tile and release 2.0's top, the ECO's sign-off on
+that build ended SIGNOFF PASS with ``--record`` and with ``--release``
+(Louvar-CPR ECO 2 record). Release 2.0 (tag ``v2.0``) has the same layout
+under revision 1, and release 1.2 (tag ``v1.2``) the same function
+without spares. The figures below are release 2.1's, from that run; where
+release 2.0's differ, the table says so.
 Section Open items lists what stands.
 
 Revisions
@@ -221,8 +223,8 @@ block from its netlist and SPEF rather than from these figures alone.
    ===========  ==========================  ==================  ==========================================
    clock        insertion delay (target)    skew (target)       run
    ===========  ==========================  ==================  ==========================================
-   ``clk``      501.5 ps (650 ps)           102.5 ps (120 ps)   release 2.0 run (commit fe551f3)
-   ``axi_clk``  482.7 ps (765 ps)           17.8 ps (120 ps)    release 2.0 run (commit fe551f3)
+   ``clk``      501.5 ps (650 ps)           102.5 ps (120 ps)   release 2.1 run (commit 748e8e4)
+   ``axi_clk``  482.8 ps (765 ps)           17.9 ps (120 ps)    release 2.1 run (commit 748e8e4)
    ===========  ==========================  ==================  ==========================================
 
 In test mode (``test_mode`` high) the AXI registers take ``clk`` in place
@@ -301,9 +303,9 @@ as a core output like the symbol outputs.
    ==================================  ===================  ===================  ===========================================
    level                               SS setup, hold       FF setup, hold       run
    ==================================  ===================  ===================  ===========================================
-   ``cpr_tile``                        +1.4 ps, +7.2 ps     +41.4 ps, +10.8 ps   release 2.0 run (commit fe551f3)
-   ``louvar_cpr``                      +7.6 ps, +16.6 ps    +159.1 ps, +4.5 ps   release 2.0 run (commit fe551f3)
-   tiles to tiles, flat, 3,252 paths   +134.7 ps, +76.8 ps  +346.3 ps, +22.6 ps  release 2.0 run, own checks
+   ``cpr_tile``                        +1.4 ps, +7.2 ps     +41.4 ps, +10.8 ps   release 2.1 run (commit 748e8e4)
+   ``louvar_cpr``                      +7.6 ps, +16.6 ps    +159.1 ps, +4.4 ps   release 2.1 run (commit 748e8e4)
+   tiles to tiles, flat, 3,252 paths   +134.7 ps, +76.8 ps  +346.3 ps, +22.6 ps  release 2.1 run, own checks
    ==================================  ===================  ===================  ===========================================
 
 Scan and test
@@ -317,7 +319,7 @@ top's own flops. One of chains 9 and 10, as placement falls, starts at the
 divider register behind a lockup latch. Every scan flop passes the
 complement of its input, so a chain of odd length inverts.
 
-.. table:: Scan chains, from the own checks of the release 2.0 run
+.. table:: Scan chains, from the own checks of the release 2.1 run
 
    ==================  ====================================================
    chains              flops
@@ -377,12 +379,12 @@ concentrated at one node.
    ========================  ======  ==========================  ==========================================
    level                     share   measured                    run
    ========================  ======  ==========================  ==========================================
-   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 2.0 run (commit fe551f3)
+   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 2.1 run (commit 748e8e4)
                                      crossings over the tile
-   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.79%     release 2.0 run (commit fe551f3)
+   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.79%     release 2.1 run (commit 748e8e4)
                                      (own check, each macro at
                                      its supply pins)
-   block                     3.0%    0.67% under the worst tile  release 2.0 run, own IR check
+   block                     3.0%    0.67% under the worst tile  release 2.1 run, own IR check
                                      (0.12% in the top, 0.55%
                                      in the tile)
    ========================  ======  ==========================  ==========================================
@@ -403,11 +405,11 @@ this.
    =================================  ==========================  ==========================================
    item                               value                       run
    =================================  ==========================  ==========================================
-   ``louvar_cpr``, whole block        394.0 mW                    release 2.0 run (commit fe551f3)
-   the eight tiles and ten register   368.3 mW                    release 2.0 run (commit fe551f3)
+   ``louvar_cpr``, whole block        394.0 mW                    release 2.1 run (commit 748e8e4)
+   the eight tiles and ten register   368.3 mW                    release 2.1 run (commit 748e8e4)
    files together
-   the top's own cells                25.7 mW                     release 2.0 run (commit fe551f3)
-   ``cpr_tile``, sign-off workload    32.6 mW (leakage 0.13 mW)   release 2.0 run (commit fe551f3)
+   the top's own cells                25.7 mW                     release 2.1 run (commit 748e8e4)
+   ``cpr_tile``, sign-off workload    32.6 mW (leakage 0.13 mW)   release 2.1 run (commit 748e8e4)
    =================================  ==========================  ==========================================
 
 Latency and parameters
@@ -418,10 +420,10 @@ Latency and parameters
    ==================================  ========================================  =============================================
    item                                value                                     run
    ==================================  ========================================  =============================================
-   ``LANES``                           5                                         release 2.0 run, bench ``workload``
-   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 2.0 run, bench ``workload``
-   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 2.0 run, bench ``workload``
-   ``INFO`` register                   0x01042105 (revision 1, ``LANES`` 5,
+   ``LANES``                           5                                         release 2.1 run, bench ``workload``
+   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 2.1 run, bench ``workload``
+   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 2.1 run, bench ``workload``
+   ``INFO`` register                   0x02042105 (revision 2, ``LANES`` 5,
                                        latency 33, pilot reach 4)
    ==================================  ========================================  =============================================
 
@@ -518,7 +520,13 @@ Open items
 * DRC runs on a sample of windows at each level.
 * Little room is left on release 2.0's tile setup at SS (+1.4 ps), since
   two of the tile's wrap slot registers are clocked about 20 ps late, and
-  on the top's hold at FF (+4.5 ps in shift).
+  on the top's hold at FF (+4.4 ps in shift in release 2.1).
+* The hand-off SPEF is the router's extraction, which reads about 10% more
+  wire capacitance than sign-off's. The tile's Liberty views were written
+  on it, so the two agree with each other; timed on it, the tile's shift
+  setup at SS reads 10.5 ps off sign-off on a 2.5 ns path.
+* After ECO 2 the AXI slave has 12 spare gates and 3 spare flops left
+  beside it (plan, section Spares left after ECO 2).
 
 ``signoff/pending`` holds the flow's rows with their figures and cause,
 and the README gives where the block stands.
