@@ -249,9 +249,66 @@ keeps the router's SPEF, which agrees with the views, and the bound of
 10 ps stays. The miss stands, with this cause, until a respin writes the
 tile's views on sign-off's extraction.
 
-DRC windows. Sign-off's DRC checks a sample of windows. The release
-run's windows and the further seed draws cover the ECO's changed nets as
-``scripts/drc_coverage.py --start`` measures (section Release runs).
+DRC windows. Sign-off's DRC checks a sample of windows: 236 of the die's
+1,178 in each run. ``scripts/drc_coverage.py --start`` measures how much
+of the wire of each net that ECO 2 rewired lies inside the windows. With
+the windows of the release run's record sign-off of ``louvar_cpr_eco2``
+(22.8% of the die), 75 of the 81 rewired nets have wire inside them, and
+37 lie wholly inside. The ones with none are the two revision nets that
+lost every load (no wire at all), the two short nets of the read-back's
+inverter (``eco2_slip_off_read``, ``eco2_slip_off_read_n``, 1.4 um
+together) and the tie nets of ``spare_c06`` and ``spare_c08``. Of the
+crossing's three long nets, 38%, 14% and 26% of the wire lie inside.
+The windows favour the top's own routing: of 150 nets drawn at random,
+61% of the wire lies inside. With seed 2 as well (34.6% of the die together), 77 of the 81 have
+wire inside and 47 lie wholly inside, and the crossing's nets have 72%,
+21% and 50% inside; only the two empty revision nets and the read-back
+inverter's two short nets stay outside. SEED3_LINE
+
+Release runs
+------------
+
+The release runs used a clean clone of commit 748e8e4 with an empty build
+folder and an empty ``HOME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make signoff SIGNOFF_ARGS=--record`` (101 minutes)
+     - ``cpr_tile`` SIGNOFF PASS (26 checks), ``louvar_cpr`` (release
+       2.0's top) SIGNOFF PASS (29); the own checks of both tops, ``make
+       eco2-check`` and ``make eco2-equiv`` passed. The ECO's sign-off,
+       run beside the top's, was killed for memory while a local CI run
+       shared the machine, so the make ended FAIL on that step alone.
+   * - ``make eco2-signoff SIGNOFF_ARGS=--record`` on that build (74
+       minutes)
+     - ``louvar_cpr_eco2`` SIGNOFF PASS, 30 checks (``frozen`` 4 of 4,
+       ``faults`` 5 of 5, ``goals`` 9 of 9); its rows of
+       ``runs/signoff.csv`` are committed. The make's own checks of the
+       ECO layout, still running then, read this run's power report for
+       the IR check.
+   * - ``signoff run signoff/louvar_cpr_eco2.toml --release --out
+       build/louvar_cpr_eco2/signoff_release``
+     - RELEASE_VERDICT
+   * - ``make eco2-paths`` (at commit d0b3e0d)
+     - the table of section New paths, the same as the working build's
+   * - ``make handoff``
+     - 40 lines of ``MANIFEST.tsv``, revision 0x02 (release 2.1), commit
+       2c74f8c, working tree clean; the top's views from
+       ``eco_route.odb``
+   * - ``make handoff-timing``
+     - the top (the ECO) holds all 24 comparisons; the tile 23 of 24, the
+       one miss as before (shift setup at SS on the hand-off SPEF
+       +2,435.60 ps against sign-off's +2,446.10 ps)
+   * - ``signoff run ... --only drc --seed 2`` and ``--seed 3`` on the
+       ECO layout
+     - SEED_VERDICTS
+
+The ECO layout of this build equals the working build's byte for byte
+(``eco_route.def``), as do the top's filled DEF and the figures of the
+ECO's sign-off report apart from run times.
 
 What went unchecked
 -------------------
