@@ -263,7 +263,11 @@ The windows favour the top's own routing: of 150 nets drawn at random,
 61% of the wire lies inside. With seed 2 as well (34.6% of the die together), 77 of the 81 have
 wire inside and 47 lie wholly inside, and the crossing's nets have 72%,
 21% and 50% inside; only the two empty revision nets and the read-back
-inverter's two short nets stay outside. SEED3_LINE
+inverter's two short nets stay outside. With seed 3 too (42.1% of the
+die), 79 of the 81 have wire inside and 59 lie wholly inside, the
+crossing's nets have 84%, 50% and 59% inside, and only the two revision
+nets, which have no wire, stay outside. The window draws match release
+2.0's for the same seeds, since the die is the same.
 
 Release runs
 ------------
@@ -291,7 +295,7 @@ folder and an empty ``HOME``:
        the IR check.
    * - ``signoff run signoff/louvar_cpr_eco2.toml --release --out
        build/louvar_cpr_eco2/signoff_release``
-     - RELEASE_VERDICT
+     - SIGNOFF PASS, 31 checks, ``record`` 18 of 18 within 2% (78 minutes)
    * - ``make eco2-paths`` (at commit d0b3e0d)
      - the table of section New paths, the same as the working build's
    * - ``make handoff``
@@ -304,7 +308,8 @@ folder and an empty ``HOME``:
        +2,435.60 ps against sign-off's +2,446.10 ps)
    * - ``signoff run ... --only drc --seed 2`` and ``--seed 3`` on the
        ECO layout
-     - SEED_VERDICTS
+     - drc PASS at both seeds (53 and 59 minutes, side by side with the
+       ``--release`` run)
 
 The ECO layout of this build equals the working build's byte for byte
 (``eco_route.def``), as do the top's filled DEF and the figures of the
