@@ -127,7 +127,7 @@ $(ECO2_OUT)/start/fill.def: $(ECO2_START)
 # edit and route
 # One session: the incremental global route starts ahead of the edit,
 # so that it sees every reconnected pin.
-ECO2_SCRIPTS := flow/common/metal_edit.tcl $(ECO2_FLOW)/edit.tcl $(ECO2_FLOW)/route.tcl flow/common/route_report.tcl
+ECO2_SCRIPTS := flow/common/metal_edit.tcl $(ECO2_FLOW)/edit.tcl flow/common/eco_route.tcl flow/common/route_report.tcl
 
 $(ECO2_OUT)/eco_route/inputs.sha: private DIGEST_SETTINGS += REVISION=$(ECO2_REVISION)
 $(ECO2_OUT)/eco_route/inputs.sha: FORCE $(ECO2_START) $(ECO2_SCRIPTS) $(RUN_STAGE) $(SDC_FUNC) $(COMMON_INPUTS)
@@ -137,7 +137,7 @@ $(ECO2_FINAL).odb: $(ECO2_OUT)/eco_route/inputs.sha
 	@echo "eco2: edit and route, revision $(ECO2_REVISION)"
 	@STAGE=eco_route STAGE_INPUT=$(ECO2_START) STAGE_OUTPUT=$@ \
 	  STAGE_SCRIPTS="$(filter-out flow/common/metal_edit.tcl,$(ECO2_SCRIPTS))" STAGE_CORNERS="ss ff" \
-	  STAGE_SDC=$(SDC_FUNC) STAGE_HOOK=$(PNR_HOOK) STAGE_WIRES=extracted CLOCK_TREE_BUILT=1 ECO_REVISION=$(ECO2_REVISION) \
+	  STAGE_SDC=$(SDC_FUNC) STAGE_HOOK=$(PNR_HOOK) STAGE_WIRES=extracted CLOCK_TREE_BUILT=1 ECO_REVISION=$(ECO2_REVISION) ECO_NAME=eco2 ECO_TITLE="ECO 2" \
 	  $(call pnr_with,$(ROUTE_THREADS)) $(PNR_LOG) $(ECO2_OUT)/eco_route/eco_route.log flow/common/run_stage.tcl \
 	  > $(ECO2_OUT)/eco_route/stdout.log 2>&1 || { tail -40 $(ECO2_OUT)/eco_route/eco_route.log; exit 1; }
 	@test -s $@

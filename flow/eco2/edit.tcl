@@ -1,195 +1,14 @@
 # ECO 2 edit
 
+set edit_name eco2
 source flow/common/metal_edit.tcl
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
-set used_spares {}
-set registers [dict create]
 
 # Incremental global routing has to see every change.
 global_route -start_incremental
 
 # revision field
 set_revision_field [expr {$::env(ECO_REVISION)}] eco2
-
-# netlist queries
-proc only_inst {pattern} {
-    set found [lsearch -all -inline -glob [lmap inst [$::block getInsts] {plain $inst}] $pattern]
-    if {[llength $found] != 1} { error "eco2 edit: [llength $found] cells match $pattern" }
-    $::block findInst [lindex $found 0]
-}
-
-proc pin {inst name} {
-    set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL"} { error "eco2 edit: [plain $inst] has no pin $name" }
-    return $iterm
-}
-
-proc pin_net {inst name} {
-    set net [[pin $inst $name] getNet]
-    if {$net eq "NULL"} { error "eco2 edit: [plain $inst]/$name is open" }
-    return $net
-}
-
-proc driver {net} {
-    set iterm [$net getFirstOutput]
-    if {$iterm eq "NULL"} { return "NULL" }
-    $iterm getInst
-}
-
-proc master_name {inst} {
-    [$inst getMaster] getName
-}
-
-proc is_buffer {inst} {
-    regexp {^(BUF|HB)} [master_name $inst]
-}
-
-proc is_inverter {inst} {
-    regexp {^INV} [master_name $inst]
-}
-
-proc input_pins {inst} {
-    lmap iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm isClocked]} continue
-        set iterm
-    }
-}
-
-# Follow a net back through buffers to the net that their first one reads.
-proc through_buffers {net} {
-    while {1} {
-        set inst [driver $net]
-        if {$inst eq "NULL" || ![is_buffer $inst]} { return $net }
-        set net [pin_net $inst A]
-    }
-}
-
-# The port that a net carries through buffers alone, or "".
-proc port_of {net} {
-    set net [through_buffers $net]
-    if {[driver $net] ne "NULL"} { return "" }
-    set bterms [$net getBTerms]
-    if {[llength $bterms] != 1} { return "" }
-    [lindex $bterms 0] getName
-}
-
-# Registers that a net depends on through logic, up to a bound.
-proc register_cone {net} {
-    set pending [list $net]
-    set seen [dict create]
-    set found {}
-    while {[llength $pending] && [dict size $seen] < 400} {
-        set pending [lassign $pending net]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        set inst [driver $net]
-        if {$inst eq "NULL"} continue
-        if {[[$inst getMaster] isSequential]} {
-            lappend found [plain $inst]
-            continue
-        }
-        foreach iterm [input_pins $inst] {
-            if {[$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
-        }
-    }
-    return $found
-}
-
-# Follow a port's net forward through buffers to the first net that feeds
-# logic, so that a new load shares the port's hold delay.
-proc port_net {port} {
-    set bterm [$::block findBTerm $port]
-    if {$bterm eq "NULL"} { error "eco2 edit: no port $port" }
-    set net [$bterm getNet]
-    while {1} {
-        set next ""
-        set logic 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[is_buffer [$iterm getInst]]} {
-                set next [pin_net [$iterm getInst] Y]
-            } else {
-                set logic 1
-            }
-        }
-        if {$logic || $next eq ""} { return $net }
-        set net $next
-    }
-}
-
-# The net at the head of a clock's tree, above its buffers.
-proc clock_root {inst} {
-    through_buffers [pin_net $inst CLK]
-}
-
-# spares
-# A gate is free while its output is open, a flop while its data input
-# is on its cluster's tie net.
-proc spare_free {inst} {
-    if {[lsearch -exact $::used_spares $inst] >= 0} { return 0 }
-    if {[[$inst getMaster] isSequential]} {
-        return [string match spare_c*_low [[pin_net $inst D] getName]]
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
-    }
-    return 1
-}
-
-# Take the free spare of a function nearest a cell. A flop must also be
-# clocked from the same tree as that cell.
-proc take_spare {function near} {
-    lassign [$near getLocation] x y
-    set best ""
-    set best_distance inf
-    foreach inst [$::block getInsts] {
-        if {![string match spare_c* [$inst getName]]} continue
-        if {![regexp "^${function}_ASAP7" [master_name $inst]]} continue
-        if {![spare_free $inst]} continue
-        if {[[$inst getMaster] isSequential] && [clock_root $inst] ne [clock_root $near]} continue
-        lassign [$inst getLocation] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "eco2 edit: no free spare $function for [plain $near]" }
-    lappend ::used_spares $best
-    release $best
-    return $best
-}
-
-# Put a spare gate on its input nets, and its output on a new net or the
-# one given.
-proc use_gate {function near name inputs {output ""}} {
-    set spare [take_spare $function $near]
-    foreach {pin_name net} $inputs {
-        move_pin [pin $spare $pin_name] $net
-    }
-    if {$output eq ""} { set output [odb::dbNet_create $::block eco2_$name] }
-    foreach iterm [$spare getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect $output
-            touch $output
-        }
-    }
-    note [format "%s: %s %s at %s, inputs %s" $name [plain $spare] [master_name $spare] [place_um $spare] \
-        [join [lmap {pin_name net} $inputs {format "%s=%s" $pin_name [$net getName]}] { }]]
-    return $output
-}
-
-# Move a spare flop's data input from its tie net to a new next state.
-# The flop stands for the RTL's register of the name given.
-proc use_flop {near register next} {
-    set spare [take_spare SDFHx1 $near]
-    move_pin [pin $spare D] $next
-    set output [pin_net $spare QN]
-    touch $output
-    dict set ::registers $spare $register
-    note [format "%s: %s at %s, D=%s, QN=%s" $register [plain $spare] [place_um $spare] [$next getName] [$output getName]]
-    return [list $spare $output]
-}
 
 # SLIP_OFF in the slave
 # The FORMAT register's next state is an AO33 of the AXI reset, its write
@@ -318,11 +137,6 @@ lassign [use_flop $pair_flop u_slip.slip_on $crossing] core_flop core_slip_off
 # buffers, the first beside the flop and then each within reach of the
 # one before, taking the one nearest the copy.
 set reach [expr {200 * $units}]
-proc distance {first second} {
-    lassign [$first getLocation] x1 y1
-    lassign [$second getLocation] x2 y2
-    expr {abs($x1 - $x2) + abs($y1 - $y2)}
-}
 set here $slip_flop
 set link $slip_off_n
 set hops 0
@@ -377,13 +191,7 @@ foreach iterm $pair_loads {
 }
 
 # record the spares
-set handle [open $stage_dir/spares_used.txt w]
-puts $handle "# Generated by flow/eco2/edit.tcl: spare cells that ECO 2 takes, and the RTL register of each flop"
-foreach inst $used_spares {
-    puts $handle [string trim "[plain $inst] [master_name $inst] [expr {[dict exists $registers $inst] ? [dict get $registers $inst] : {}}]"]
-}
-close $handle
-note "[llength $used_spares] spares taken"
+write_spares $stage_dir/spares_used.txt flow/eco2/edit.tcl "ECO 2"
 
 restore_kept
 foreach inst $used_spares {
@@ -393,9 +201,4 @@ clear_touched_wires
 write_changes $stage_dir/changes.txt flow/eco2/edit.tcl
 
 # list the nets that are routed again
-set handle [open $stage_dir/nets.txt w]
-puts $handle "# Generated by flow/eco2/edit.tcl: nets that ECO 2 routes again"
-foreach net [lsort [lmap net $touched {$net getName}]] {
-    puts $handle $net
-}
-close $handle
+write_nets $stage_dir/nets.txt flow/eco2/edit.tcl "ECO 2"
