@@ -35,9 +35,11 @@ if [ "$selftest" -eq 1 ]; then
 fi
 
 # compile and run
-echo "four_state: $test_name from $cases in four states, log in $log"
+# FOUR_STATE_PLUSARGS adds the bench's own options, such as a self-test
+# input of a run.
+echo "four_state: $test_name from $cases in four states, log in $log ${FOUR_STATE_PLUSARGS:-}"
 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 4 --seed 1 --top louvar_cpr_tb $files \
-  "+test=$test_name" "+cases=$cases" +xcheck +period_ns=0.6667 > "$log" 2>&1
+  "+test=$test_name" "+cases=$cases" +xcheck +period_ns=0.6667 ${FOUR_STATE_PLUSARGS:-} > "$log" 2>&1
 status=$?
 grep -v " symbol " "$log" | grep -E "^$test_name: |^AXI edge " | tail -20
 
