@@ -1,7 +1,7 @@
 ECO 3: the AXI reset pin holds the five handshake outputs low while it is low; revision 3
 
 diff --git a/rtl/cpr_axi.sv b/rtl/cpr_axi.sv
-index fe6c520..9ec2cf5 100644
+index fe6c520..bf00ab2 100644
 --- a/rtl/cpr_axi.sv
 +++ b/rtl/cpr_axi.sv
 @@ -69,6 +69,11 @@ module cpr_axi
@@ -16,7 +16,7 @@ index fe6c520..9ec2cf5 100644
  
    // An address without a register answers SLVERR, a read-only or
    // write-only register OKAY.
-@@ -84,47 +89,60 @@ module cpr_axi
+@@ -84,47 +89,55 @@ module cpr_axi
    assign s_axi_rresp = {read_error, 1'b0};
  
    // write handshake
@@ -81,13 +81,8 @@ index fe6c520..9ec2cf5 100644
      end
    end
  
-+  // The handshake registers take their reset only at an axi_clk edge, and
-+  // axi_clk stands still while rst_n is low. The reset pin itself holds
-+  // the five outputs low, from power-up and through a core reset, while
-+  // s_axi_aresetn is low. When the reset rises, the five registers are
-+  // already low, so the pin's path to these ports changes an output only
-+  // as the reset falls, and the constraints time it over two axi_clk
-+  // periods.
++  // The registers reset only at an axi_clk edge, which never comes while
++  // rst_n is low, so the reset pin holds the five outputs low itself.
 +  assign s_axi_awready = awready & s_axi_aresetn;
 +  assign s_axi_wready  = wready & s_axi_aresetn;
 +  assign s_axi_bvalid  = bvalid & s_axi_aresetn;
