@@ -12,10 +12,18 @@ FINAL_DB := $(OUT)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 FINAL_NETLIST := $(OUT)/$(FINAL_STAGE)/$(FINAL_STAGE).v
 HANDOFF_GDS ?= $(GDS_FILE)
 
-# Release 2.1 hands off the top after ECO 2, with release 2.0's tile.
-# HANDOFF_RELEASE=2.0 hands off release 2.0's top instead.
-HANDOFF_RELEASE ?= 2.1
-ifeq ($(HANDOFF_RELEASE),2.1)
+# Release 2.2 hands off the top after ECO 2 and ECO 3, with release 2.0's
+# tile, and its functional constraints are the top's with ECO 3's
+# additions. HANDOFF_RELEASE=2.1 or 2.0 hands off an earlier top instead.
+HANDOFF_RELEASE ?= 2.2
+HANDOFF_FUNC_SDC ?= $(SDC_FUNC)
+ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF_REVISION := 0x03 (release 2.2)
+HANDOFF_TOP_DIR := louvar_cpr_eco3
+HANDOFF_TOP_SETTINGS = OUT=$(BUILD_ROOT)/$(HANDOFF_TOP_DIR) FINAL_STAGE=eco_route \
+  HANDOFF_GDS=$(BUILD_ROOT)/$(HANDOFF_TOP_DIR)/eco_gds/louvar_cpr.gds \
+  HANDOFF_FUNC_SDC=$(BUILD_ROOT)/$(HANDOFF_TOP_DIR)/constraints/louvar_cpr_eco3.func.sdc
+else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_REVISION := 0x02 (release 2.1)
 HANDOFF_TOP_DIR := louvar_cpr_eco2
 HANDOFF_TOP_SETTINGS = OUT=$(BUILD_ROOT)/$(HANDOFF_TOP_DIR) FINAL_STAGE=eco_route \
@@ -25,7 +33,7 @@ HANDOFF_REVISION := 0x01 (release 2.0)
 HANDOFF_TOP_DIR := louvar_cpr
 HANDOFF_TOP_SETTINGS =
 else
-$(error HANDOFF_RELEASE is 2.1 or 2.0)
+$(error HANDOFF_RELEASE is 2.2, 2.1 or 2.0)
 endif
 SPEF_CORNERS := ss ff tt
 
@@ -45,7 +53,7 @@ VIEW_CORNERS := ss ff
 endif
 VIEW_LEF := $(VIEW_DIR)/$(TOP).lef
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
-VIEW_SDC := $(VIEW_DIR)/$(basename $(notdir $(SDC_FUNC))).views.sdc
+VIEW_SDC := $(VIEW_DIR)/$(basename $(notdir $(HANDOFF_FUNC_SDC))).views.sdc
 
 .PHONY: handoff handoff-all handoff-selftest handoff-level handoff-spef handoff-sdc handoff-timing handoff-timing-selftest \
   level-handoff-timing level-handoff-timing-selftest check-tile-models check-tile-models-selftest
@@ -86,7 +94,7 @@ handoff-spef: $(SPEF_FILES)
 # The router's timer is not used here: its copy of the helper took the
 # register file's clock pin as the reference of clk at the top.
 HANDOFF_MODES := func shift
-HANDOFF_SOURCE_func := $(SDC_FUNC)
+HANDOFF_SOURCE_func := $(HANDOFF_FUNC_SDC)
 HANDOFF_SOURCE_shift := $(SDC_SHIFT)
 HANDOFF_SDC_DIR := $(HANDOFF_WORK)/sdc
 HANDOFF_SDC_CORNERS := ss tt ff
@@ -121,7 +129,7 @@ HANDOFF_LIBS_FF = $(call mended_libs,$(LIBS_FF))
 HANDOFF_LIBS_TT = $(call mended_libs,$(call corner_libs,TT)) $(or $(MACRO_LIBS_TT),$(subst _ss.lib,_tt.lib,$(MACRO_LIBS_SS)))
 
 $(HANDOFF_SDC_DIR)/inputs.sha: FORCE | $(SPEF_FILES) $(filter $(KIT_MENDED_DIR)/%,$(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_TT) $(HANDOFF_LIBS_FF))
-	$(call handoff_digest,$(FINAL_DB) $(FINAL_DEF) flow/common/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	$(call handoff_digest,$(FINAL_DB) $(FINAL_DEF) flow/common/handoff_sdc.tcl $(HANDOFF_FUNC_SDC) $(SDC_SHIFT) \
 	  $(SPEF_FILES) $(LEFS) $(sort $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_TT) $(HANDOFF_LIBS_FF)))
 
 $(HANDOFF_SDCS) &: $(HANDOFF_SDC_DIR)/inputs.sha
@@ -142,13 +150,13 @@ handoff-sdc: $(HANDOFF_SDCS)
 ifeq ($(filter $(LEVEL),$(PLACED_LEVELS)),)
 $(VIEW_DIR)/inputs.sha: FORCE
 	$(call handoff_digest,$(FINAL_DB) $(ABSTRACT_SCRIPT) flow/common/open_design.tcl flow/common/stage_wires.tcl \
-	  $(SDC_FUNC) $(LEFS) $(LIBS_SS) $(LIBS_FF))
+	  $(HANDOFF_FUNC_SDC) $(LEFS) $(LIBS_SS) $(LIBS_FF))
 
 $(VIEW_LEF) $(VIEW_LIBS) &: $(VIEW_DIR)/inputs.sha
 	@echo "layout and timing views: $(TOP)"
 	@rm -f $(VIEW_LEF) $(VIEW_LIBS)
 	@for corner in $(VIEW_CORNERS); do \
-	  STAGE=abstract STAGE_HOOK=$(PNR_HOOK) STAGE_INPUT=$(FINAL_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(SDC_FUNC) ABSTRACT_DIR=$(VIEW_DIR) \
+	  STAGE=abstract STAGE_HOOK=$(PNR_HOOK) STAGE_INPUT=$(FINAL_DB) STAGE_CORNERS=$$corner STAGE_SDC=$(HANDOFF_FUNC_SDC) ABSTRACT_DIR=$(VIEW_DIR) \
 	    STAGE_WIRES=extracted CLOCK_TREE_BUILT=1 \
 	    $(PNR) $(PNR_LOG) $(VIEW_DIR)/$$corner.log $(ABSTRACT_SCRIPT) \
 	    > $(VIEW_DIR)/stdout_$$corner.log 2>&1 || { tail -30 $(VIEW_DIR)/$$corner.log; exit 1; }; \
