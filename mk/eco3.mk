@@ -29,7 +29,7 @@ $(ECO3_SDC_FUNC): $(ECO3_SDC_PARTS)
 
 .PHONY: eco3 eco3-src eco3-level eco3-run eco3-build eco3-equiv eco3-equiv-run eco3-check eco3-check-final eco3-check-selftest eco3-check-selftest-final eco3-paths eco3-paths-run \
   eco3-signoff eco3-frozen eco3-slack eco3-own-checks eco3-own-checks-selftest eco3-scan-shift eco3-four-state \
-  eco3-picture eco3-powerup
+  eco3-picture eco3-reset-checks
 
 # patched copy
 $(ECO3_SRC)/inputs.sha: FORCE $(ECO3_PATCHES) $(shell find $(ECO3_COPIED) -type f -not -name '*.pyc' 2> /dev/null | sort)
@@ -116,34 +116,35 @@ eco3-own-checks: eco3-src
 eco3-own-checks-selftest: eco3-src
 	+@$(MAKE) --no-print-directory own-checks-selftest $(ECO3_CHECK_SETTINGS)
 
-# The power-up run in four states passes on the ECO's sources. It fails on
-# them with the bench's early release of the AXI reset, which the
+# The run of both resets in four states passes on the ECO's sources. It
+# fails on them with the bench's early release of the AXI reset, which the
 # specification forbids, and on a copy that has release 2.1's slave, each
 # with the check that the input breaks.
 ECO3_BEFORE := $(ECO3_OUT)/before
 ECO3_POWERUP_MISS := with s_axi_aresetn low: awready
 ECO3_EARLY_MISS := with no axi_clk edge having sampled it low
-ECO3_POWERUP_LOG = $(1)/build/bench/four_state/powerup.log
+ECO3_RESET_RUN := reset_both
+ECO3_RESET_LOG = $(1)/build/bench/four_state/$(ECO3_RESET_RUN).log
 
-eco3-powerup: eco3-src eco2-src
-	@echo "eco3-powerup: the ECO's sources"
-	@$(ECO3_SRC)/tools/four_state.sh powerup
-	@echo "eco3-powerup: the ECO's sources with the AXI reset released early, which must fail"
-	@if FOUR_STATE_PLUSARGS=+early_axi_release $(ECO3_SRC)/tools/four_state.sh powerup; then \
-	  echo "eco3-powerup: FAIL, the run passed with the early release"; exit 1; fi
-	@if ! grep -q "$(ECO3_EARLY_MISS)" $(call ECO3_POWERUP_LOG,$(ECO3_SRC)); then \
-	  echo "eco3-powerup: FAIL, the early release failed without the release check's report"; exit 1; fi
-	@grep -m 2 "$(ECO3_EARLY_MISS)\|as s_axi_aresetn rose" $(call ECO3_POWERUP_LOG,$(ECO3_SRC))
-	@echo "eco3-powerup: the ECO's bench on release 2.1's slave, which must fail"
+eco3-reset-checks: eco3-src eco2-src
+	@echo "eco3-reset-checks: the ECO's sources"
+	@$(ECO3_SRC)/tools/four_state.sh $(ECO3_RESET_RUN)
+	@echo "eco3-reset-checks: the ECO's sources with the AXI reset released early, which must fail"
+	@if FOUR_STATE_PLUSARGS=+early_axi_release $(ECO3_SRC)/tools/four_state.sh $(ECO3_RESET_RUN); then \
+	  echo "eco3-reset-checks: FAIL, the run passed with the early release"; exit 1; fi
+	@if ! grep -q "$(ECO3_EARLY_MISS)" $(call ECO3_RESET_LOG,$(ECO3_SRC)); then \
+	  echo "eco3-reset-checks: FAIL, the early release failed without the release check's report"; exit 1; fi
+	@grep -m 2 "$(ECO3_EARLY_MISS)\|as s_axi_aresetn rose" $(call ECO3_RESET_LOG,$(ECO3_SRC))
+	@echo "eco3-reset-checks: the ECO's bench on release 2.1's slave, which must fail"
 	@rm -rf $(ECO3_BEFORE) && mkdir -p $(ECO3_BEFORE)
 	@cp -r $(addprefix $(ECO3_SRC)/,$(ECO3_COPIED)) $(ECO3_BEFORE)/
 	@cp $(ECO2_SRC)/rtl/cpr_axi.sv $(ECO3_BEFORE)/rtl/cpr_axi.sv
-	@if $(ECO3_BEFORE)/tools/four_state.sh powerup; then \
-	  echo "eco3-powerup: FAIL, the run passed on release 2.1's slave"; exit 1; fi
-	@if ! grep -q "$(ECO3_POWERUP_MISS)" $(call ECO3_POWERUP_LOG,$(ECO3_BEFORE)); then \
-	  echo "eco3-powerup: FAIL, release 2.1's slave failed without the handshake check's report"; exit 1; fi
-	@grep -m 3 "$(ECO3_POWERUP_MISS)" $(call ECO3_POWERUP_LOG,$(ECO3_BEFORE))
-	@echo "eco3-powerup: PASS, the run passes on the ECO and fails on both bad inputs"
+	@if $(ECO3_BEFORE)/tools/four_state.sh $(ECO3_RESET_RUN); then \
+	  echo "eco3-reset-checks: FAIL, the run passed on release 2.1's slave"; exit 1; fi
+	@if ! grep -q "$(ECO3_POWERUP_MISS)" $(call ECO3_RESET_LOG,$(ECO3_BEFORE)); then \
+	  echo "eco3-reset-checks: FAIL, release 2.1's slave failed without the handshake check's report"; exit 1; fi
+	@grep -m 3 "$(ECO3_POWERUP_MISS)" $(call ECO3_RESET_LOG,$(ECO3_BEFORE))
+	@echo "eco3-reset-checks: PASS, the run passes on the ECO and fails on both bad inputs"
 
 ifeq ($(OUT),$(ECO3_OUT))
 

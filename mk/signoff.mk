@@ -21,7 +21,7 @@ signoff:
 	$(call run_step,eco3-check); \
 	$(call run_step,eco3-equiv); \
 	$(call run_step,eco3-paths); \
-	$(call run_step,eco3-powerup); \
+	$(call run_step,eco3-reset-checks); \
 	$(call report_steps,signoff)
 
 signoff-previous:

@@ -63,15 +63,15 @@ reason = "scan data reach only the scan inputs of flops, which functional mode n
 # stay in its own configuration.
 [[fault]]
 patch = "tests/faults/eco3_mend_removed.patch"
-fails = "bench:run/test=powerup"
+fails = "bench:run/test=reset_both"
 
 [[fault]]
 patch = "tests/faults/eco3_awready_ungated.patch"
-fails = "bench:run/test=powerup"
+fails = "bench:run/test=reset_both"
 
 [[fault]]
 patch = "tests/faults/eco3_rvalid_ungated.patch"
-fails = "bench:run/test=powerup"
+fails = "bench:run/test=reset_both"
 
 [[fault]]
 patch = "tests/faults/eco3_bvalid_not_reset.patch"

@@ -1,19 +1,5 @@
-ECO 3: the bench expects revision 3, checks the five handshake outputs while the AXI reset is low and as it rises, and runs powerup
+ECO 3: the bench expects revision 3, checks the five handshake outputs while the AXI reset is low and as it rises, and resets both with the outputs high in reset_both
 
-diff --git a/design.json b/design.json
-index 437302a..4072ab0 100644
---- a/design.json
-+++ b/design.json
-@@ -75,7 +75,8 @@
-       "+test=reset_both",
-       "+test=fullscale",
-       "+test=axi",
--      "+test=slip_off"
-+      "+test=slip_off",
-+      "+test=powerup"
-     ]
-   },
-   "spec": "doc/interface.rst",
 diff --git a/tb/cpr_axi_master.sv b/tb/cpr_axi_master.sv
 index 318f562..77c66ba 100644
 --- a/tb/cpr_axi_master.sv
@@ -32,7 +18,7 @@ index 318f562..77c66ba 100644
  
    function automatic void complain(int edge_number, string text);
 diff --git a/tb/louvar_cpr_tb.sv b/tb/louvar_cpr_tb.sv
-index 577fac8..155e1c5 100644
+index 577fac8..0b7448c 100644
 --- a/tb/louvar_cpr_tb.sv
 +++ b/tb/louvar_cpr_tb.sv
 @@ -5,7 +5,7 @@ module louvar_cpr_tb;
@@ -48,7 +34,7 @@ index 577fac8..155e1c5 100644
    bit is_axi = 0;
    bit is_reset_run = 0;
    bit is_slip_off = 0;
-+  bit is_powerup = 0;
++  bit is_reset_both = 0;
  
    // Case data. Each array is one bit wider than its lines and filled with
    // that bit set, so that a missing, short or long file shows.
@@ -311,7 +297,7 @@ index 577fac8..155e1c5 100644
        unmapped_after_resets();
      if (is_slip_off)
        format_checks();
-+    if (is_powerup) begin
++    if (is_reset_both) begin
 +      reset_after_last_edge(1);
 +      reset_after_last_edge(0);
 +      response_through_core_reset();
@@ -319,7 +305,7 @@ index 577fac8..155e1c5 100644
      repeat (4) tick();
    endtask
  
-@@ -1378,11 +1576,20 @@ module louvar_cpr_tb;
+@@ -1378,11 +1576,14 @@ module louvar_cpr_tb;
      void'($value$plusargs("cases=%s", cases));
      x_check = $test$plusargs("xcheck");
      verbose = $test$plusargs("verbose");
@@ -328,15 +314,9 @@ index 577fac8..155e1c5 100644
      is_axi = test_name == "axi";
      is_reset_run = test_name == "reset_core" || test_name == "reset_axi" || test_name == "reset_both";
      is_slip_off = test_name == "slip_off";
-+    is_powerup = test_name == "powerup";
++    is_reset_both = test_name == "reset_both";
      $display("%s: start, period %0.4f ns", test_name, period_ns);
 +
-+    // BREADY and RREADY low from time 0 through the four axi_clk edges of the power-up reset
-+    if (is_powerup) begin
-+      u_axi.next_bready = 0;
-+      u_axi.next_rready = 0;
-+      u_axi.stall(4, 4);
-+    end
      if (test_name == "")
        fail("no +test=NAME");
      else
