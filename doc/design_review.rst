@@ -685,3 +685,107 @@ Not run for this review: the ECO's sign-off checks other than the four
 above (among them ``equiv``, ``gatesim``, ``crossings``, ``antenna``,
 ``drc``, ``lvs`` and ``ir``), the netlist in four states, and
 ``make eco2-check``.
+
+ECO 3 review: the handshake outputs in the AXI reset
+----------------------------------------------------
+
+ECO 3 (the reset pin gating ``AWREADY``, ``WREADY``, ``BVALID``,
+``ARREADY`` and ``RVALID``, and revision 3, made in metal from spares on
+release 2.1's top) was reviewed against the requirements, the new text of
+:doc:`interface`, the RTL patch, the edit script and its list of changes,
+and the new constraint. The cases were worked in short simulations of the
+patched slave, the divider and the top's reset register: power-up from
+every power-on state in four states and from random ones, a core reset
+alone with responses waiting and with requests taken at its last
+``axi_clk`` edge, an AXI reset alone at its minimum length, both resets with
+the AXI reset falling before and after the last edge, a master on ``clk``
+with ``axi_phase`` and one on a 750 MHz clock, test mode, and glitches on
+the five outputs as the reset rises and falls. The gate does what it should
+in each of them. The first finding is a reset sequence that the old text
+allowed and that breaks the timing argument, and the second a check that
+could not fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A write's ``AWREADY`` rises at the last ``axi_clk`` edge L before a
+       core reset (or its response waits there), ``s_axi_aresetn`` falls
+       just after L and rises at u, before any ``axi_clk`` edge has sampled
+       it. The registers still hold 1, so the rising reset moves the port
+       from 0 to 1 about 780 ps after u, later than a master on ``clk``
+       samples it at u + 2 with 730 ps of output delay. The write can then
+       be done twice, or a response lost. The old text called such a reset
+       one that does nothing, and the release 2.1 slave served it cleanly.
+     - serious
+     - :doc:`interface`, section Resets, now asks that an AXI reset that is
+       low at any time while ``rst_n`` is low stays low for 4 rising edges
+       of ``axi_clk`` after ``rst_n`` rises, and that ``s_axi_aresetn``
+       changes only just after a rising edge of ``axi_clk``. The bench
+       checks that every rise of the reset follows an ``axi_clk`` edge that
+       sampled it low, and that the five outputs are low as it rises.
+     - bench, every run; ``make eco3-reset-checks`` shows both checks failing on
+       the early release (``+early_axi_release``)
+   * - F2
+     - The bench-wide check at every ``axi_clk`` edge after one that
+       sampled the reset low passes on release 2.1's slave too, because
+       the registers' own reset clears the outputs by then, so it was no
+       evidence for the gate or for the timing exception.
+     - serious
+     - The bench now checks after every core edge from the fifth on that the
+       five outputs are known and low while ``s_axi_aresetn`` is low, in
+       every run, and that they are low as the reset rises.
+     - ``make eco3-reset-checks`` (fails on release 2.1's slave); faults
+       ``eco3_mend_removed``, ``eco3_awready_ungated``,
+       ``eco3_rvalid_ungated``
+   * - F3
+     - The reset falls up to 730 ps after an edge E0, and the gate's output
+       need settle only by E1 + 603 ps, so at E1 a master can still see the
+       old value, while the text said the outputs are low while the reset is
+       low.
+     - minor
+     - Section Resets now says the outputs are low from power-up, while
+       ``axi_clk`` stands still and at every ``axi_clk`` edge after the
+       first one that samples the reset, and that the value at that first
+       edge is not timed.
+     - the text is read, not tested
+   * - F4
+     - Section Handshakes still said that every output of the slave comes
+       from a flip-flop.
+     - minor
+     - It now names the five outputs and the gate.
+     - the text is read, not tested
+   * - F5
+     - The rule for the five outputs stood in Handshakes, in the revision
+       table and twice in Resets, and the reason for the first word at
+       u + 3 in the table and after it.
+     - minor
+     - Each now stands once, in section Resets, and the others refer to it.
+     - the text is read, not tested
+   * - F6
+     - The sentence on ``axi_clk`` at power-up gave the early edge to the
+       divider's registers, but an edge at r + 1 needs the top's reset
+       register ahead of the divider to power up high; and ``u + 2`` was
+       called the first ``axi_clk`` edge, although one can come at r or
+       r + 1. All 16 power-on states agree with the sentence's edges.
+     - note
+     - Both sentences now name the reset register and call ``u + 2`` the
+       first edge after the core reset.
+     - the text is read, not tested
+   * - F7
+     - The RTL and constraint comments ran to four sentences and carried
+       the claim of F1.
+     - note
+     - Both are shortened to the action and its reason.
+     - none
+
+Not covered by the review: the routed layout's timing and slew on the
+spare gates (sign-off's ``slack`` and ``electrical`` on the ECO's layout
+cover them), the scan mode's constraints for the new path, and the
+equivalence of the edit's gates, which ``make eco3-equiv`` proves.

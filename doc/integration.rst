@@ -240,32 +240,9 @@ rest of your AXI master, for assertion and release alike. ``rst_n`` is registere
 at the pins and once more in each tile, so every stage sees it within two
 edges of the pin.
 
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum low
-     - clears
-     - leaves as it is
-   * - ``rst_n``
-     - 8 cycles of ``clk``
-     - every valid bit in flight, the quadrant state, the pilot state, the
-       slip counters and the SRAM write address, and stops ``axi_clk``
-     - the AXI registers, the AXI handshake state and the core's copies of
-       the configuration
-   * - ``s_axi_aresetn``
-     - 4 rising edges of ``axi_clk`` (8 cycles of ``clk``) with ``rst_n``
-       high
-     - the AXI registers and handshake state
-     - the symbol path, which takes the reset values as it takes a write
-
-At power-up, hold ``rst_n`` low for 8 core cycles, then release it while
-``s_axi_aresetn`` stays low for 4 more rising edges of ``axi_clk``. An AXI
-reset that ends together with the core reset does nothing, because
-``axi_clk`` has no edge while ``rst_n`` is low. While ``s_axi_aresetn`` is
-low the slave accepts no request, and your master must keep its valid
-signals low. The lengths and the behaviour of words in flight are
-specified in the interface specification (section Resets).
+The interface specification (section Resets) gives what each reset clears
+and leaves, the power-up sequence, and the edge from which the first valid
+word may come after a power-up.
 
 Port budgets
 ------------
@@ -297,6 +274,14 @@ of that arrival at FF on purpose, so that they hold without buffers. In
 functional mode ``test_mode`` is held low, ``scan_en`` is held low at
 sign-off, and the setup of ``scan_in`` is not timed. ``axi_phase`` is timed
 as a core output like the symbol outputs.
+
+From revision 3, ``s_axi_aresetn`` reaches ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``
+through a gate, the block's one path from an input to an output. It is
+timed over two ``axi_clk`` periods for setup, because the first ``axi_clk``
+edge that samples the reset low finds your master in reset as well. Time it
+the same way in your own analysis, and do not use those outputs at that
+edge.
 
 .. table:: Timing at sign-off, extracted, 5% OCV
 
@@ -526,7 +511,7 @@ Open items
   on it, so the two agree with each other; timed on it, the tile's shift
   setup at SS reads 10.5 ps off sign-off on a 2.5 ns path.
 * After ECO 2 the AXI slave has 12 spare gates and 3 spare flops left
-  beside it (plan, section Spares left after ECO 2).
+  beside it (plan, section Spares left).
 
 ``signoff/pending`` holds the flow's rows with their figures and cause,
 and the README gives where the block stands.

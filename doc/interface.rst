@@ -52,6 +52,14 @@ edges ``u + 2``, ``u + 4`` and so on, as long as ``rst_n`` stays high. If edge
 last of that series at or before edge ``r + 1``. ``axi_phase`` is high in the
 cycle that ends with each of these edges and in no other.
 
+At power-up there is no earlier series, and ``r`` is the first edge. From
+their power-on state the divider's registers and the reset register ahead of
+it can give one rising edge of ``axi_clk``, at edge ``r`` or ``r + 1``, or
+none. ``axi_phase`` is high in
+cycle ``r + 1`` exactly when ``axi_clk`` rises at edge ``r + 1``, holds its
+power-on value in cycle ``r``, and is low from cycle ``r + 2`` until the
+series from ``u`` begins.
+
 In test mode (``test_mode`` high) ``axi_clk`` is replaced by ``clk`` so that
 every flip-flop shifts on one clock.
 
@@ -347,16 +355,18 @@ second pilot of a pair has the same nonzero error as the first, a slip of
   ``SLIP_MINUS`` for 3) counts one.
 
 Pilots decided after a correction see it in their own ``q``, so their errors
-are formed from the corrected state. A slip is counted at core edge ``k + 24``,
-where ``k`` is the input cycle of the pair's second pilot.
+are formed from the corrected state. A pilot's error is formed at core edge
+``k + 24`` of its own input cycle ``k``, so it includes the corrections of
+every earlier pair. A slip is counted at core edge ``k + 24``, where ``k`` is
+the input cycle of the pair's second pilot.
 
 "Still in the block" covers every symbol of input cycles ``c2 - R`` and later,
 where ``c2`` is the input cycle of the second pilot and ``R = 4``. In an
 unbroken stream two pilots 64 symbols apart are at most 2 cycles apart, so every
 symbol from the first pilot onward is corrected, and up to 2 cycles without a
 valid word between the two pilots are covered too. Across a longer gap the
-symbols of cycles before ``c2 - R`` have already left uncorrected, and only the
-later ones and ``Q`` are corrected.
+symbols of cycles before ``c2 - R`` have already passed the quadrant queue
+uncorrected, and only the later ones and ``Q`` are corrected.
 
 
 Holding the correction off
@@ -430,7 +440,7 @@ answer DECERR above it: in a larger window the addresses alias.
      - RO
      - ``[7:0]`` LANES, ``[15:8]`` latency, ``[23:16]`` R, ``[31:24]``
        revision
-     - 0x02042105 (revision 2)
+     - 0x03042105 (revision 3)
      - build figures and the design's revision
    * - 0x04
      - ``FORMAT``
@@ -450,13 +460,13 @@ answer DECERR above it: in a larger window the addresses alias.
      - RW
      - ``[7:0]`` SCALE_INNER, ``[15:8]`` SCALE_OUTER
      - 0x00000280
-     - ring scales
+     - ring scales, unsigned
    * - 0x10
      - ``WEIGHT``
      - RW
      - ``[7:0]`` W0, ``[15:8]`` W1, ``[23:16]`` W2
      - 0x00404040
-     - window weights
+     - window weights, unsigned
    * - 0x14
      - ``SLIP_PLUS``
      - RO
@@ -499,21 +509,31 @@ Revisions
      - ``INFO``
      - address without a register
      - ``FORMAT[1]``
+     - handshake outputs while ``s_axi_aresetn`` is low
    * - 0
      - 1.0 and 1.1
      - 0x00042105
      - OKAY, reads zero, write ignored
      - reads 0, write ignored
+     - low from the first ``axi_clk`` edge that samples the reset
    * - 1
      - 1.2 (ECO 1) and 2.0
      - 0x01042105
      - SLVERR, reads zero, write ignored
      - reads 0, write ignored
+     - low from the first ``axi_clk`` edge that samples the reset
    * - 2
      - 2.1 (ECO 2)
      - 0x02042105
      - SLVERR, reads zero, write ignored
      - ``SLIP_OFF``
+     - low from the first ``axi_clk`` edge that samples the reset
+   * - 3
+     - 2.2 (ECO 3)
+     - 0x03042105
+     - SLVERR, reads zero, write ignored
+     - ``SLIP_OFF``
+     - as in section Resets
 
 From release 2.0 on, the revision comes from a field of tie cells beside
 the slave (``u_revision``). Each bit has a tie-high cell
@@ -530,15 +550,17 @@ change of that parameter, against which the new netlist is proved.
 Handshakes
 ~~~~~~~~~~
 
-Every output of the slave comes from a flip-flop, and the slave answers one
-request at a time on each side:
+Every output of the slave but the five handshake outputs comes straight
+from a flip-flop. Those five also pass a gate of the AXI reset (section
+Resets), the block's one path from an input to an output. The slave answers
+one request at a time on each side:
 
 * A write needs ``AWVALID`` and ``WVALID`` together. At the first ``axi_clk``
-  edge that sees both high with no write response waiting, ``AWREADY`` and
-  ``WREADY`` rise together for one cycle. The write is done at the next edge
+  edge that sees both high and ``BVALID`` low, ``AWREADY`` and ``WREADY``
+  rise together for one cycle. The write is done at the next edge
   (the handshake edge), and ``BVALID`` rises there and holds until
   ``BREADY``.
-* A read: at the first edge that sees ``ARVALID`` with no read data waiting,
+* A read: at the first edge that sees ``ARVALID`` high and ``RVALID`` low,
   ``ARREADY`` rises for one cycle. At the next edge (the handshake edge) the
   register is read, and ``RVALID`` rises there with the data and holds until
   ``RREADY``.
@@ -605,20 +627,22 @@ Resets
      - the AXI registers and handshake state
      - the symbol path, which goes on with the new configuration values as
        for a write
-   * - both, at power-up
+   * - both, at power-up or later
      - ``rst_n`` low for 8 core cycles; then ``s_axi_aresetn`` still low for
        4 rising edges of ``axi_clk`` after ``rst_n`` rises
-     - everything
+     - everything; after a power-up, send the first valid word at edge
+       ``u + 3`` or later
      - 
 
-Because ``axi_clk`` stops while ``rst_n`` is low, an AXI reset that ends
-together with the core reset has no ``axi_clk`` edge and does nothing. Release
-``rst_n`` first, then ``s_axi_aresetn``.
+``axi_clk`` stops while ``rst_n`` is low, so an AXI reset that is low at any
+time while ``rst_n`` is low must stay low for 4 rising edges of ``axi_clk``
+after ``rst_n`` rises, as in the last row. Like every AXI input,
+``s_axi_aresetn`` changes only just after a rising edge of ``axi_clk``.
 
 During a core reset and for the words in flight when it starts:
 
-* a word is accepted only at an edge with ``rst_n`` high, so the first word can
-  come in the first cycle after the reset;
+* a word is accepted only at an edge with ``rst_n`` high, so after a core
+  reset alone the first word can come in the first cycle after the reset;
 * a word accepted before the first edge with ``rst_n`` low may still leave, if
   its output cycle is at most 2 cycles after that edge; later outputs of such
   words are suppressed, and ``sym_out_valid`` is low until the first word after
@@ -626,10 +650,20 @@ During a core reset and for the words in flight when it starts:
 * the first valid word after the reset starts with ``Q = 0``, no previous tile-7
   phase and zero previous blocks, as stated in the arithmetic.
 
-While ``s_axi_aresetn`` is low the slave holds ``AWREADY``, ``WREADY`` and
-``ARREADY`` low, and ``BVALID`` and ``RVALID`` low, so it accepts nothing. As
-AXI requires, your master must keep its valid signals low during the reset. A
-request offered at the first ``axi_clk`` edge after the reset is served.
+The core reset clears the slip counters at its first edge ``r``, so a read
+whose handshake edge is ``r + 1`` returns zero.
+
+After a power-up the AXI registers hold unknown values until the first
+``axi_clk`` edge after the core reset, ``u + 2``, and a word accepted before
+``u + 3`` would be processed with them and would feed the windows, the unwrap
+and ``Q`` of the words after it.
+
+While ``s_axi_aresetn`` is low the slave accepts nothing. The reset pin holds
+``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` low from
+power-up and while ``axi_clk`` stands still, and at every rising edge of
+``axi_clk`` after the first one that samples the reset low. Their value at
+that first edge is not timed, and your master, in reset itself, ignores it.
+A request offered at the first ``axi_clk`` edge after the reset is served.
 
 Test
 ----

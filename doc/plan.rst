@@ -553,12 +553,52 @@ The new gates are spares of the clusters beside each register:
 ``flow/eco2/edit.tcl`` finds each net by query on the released netlist and
 stops if a structure is not as expected.
 
-Spares left after ECO 2
-~~~~~~~~~~~~~~~~~~~~~~~
+ECO 3: the handshake outputs in the AXI reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 2 takes 14 spares: 2 flops and 12 gates. The floorplan check on the
-ECO's layout (``make eco2-check``) checks the taken ones as used, holds the
-rest to the rules of section Spare cells, and prints what is left:
+Release 2.2 is release 2.1 with ECO 3 made in metal on its top. The
+slave's handshake registers have a synchronous reset on ``axi_clk``, and
+``axi_clk`` stands still while ``rst_n`` is low, so from power-up until the
+first ``axi_clk`` edge after the core reset ``AWREADY``, ``WREADY``,
+``BVALID``, ``ARREADY`` and ``RVALID`` showed the registers' power-on state
+while ``s_axi_aresetn`` was low (and their last state, where the AXI reset
+fell after the last edge before a core reset). ECO 3 gates the five ports
+with the reset pin, so they are low whenever it is low, and sets revision 3.
+The change is ``eco/eco3`` on top of ``eco/eco2`` in a copy of the released
+sources, and ``flow/eco3/edit.tcl`` on a copy of ECO 2's routed database
+(``make eco3``).
+
+Each port's output buffer read the register's ``Q`` from an inverter on its
+``QN``. It now reads ``NOR(QN, ~s_axi_aresetn)`` from a spare gate of the
+slave's clusters, the complement coming from a spare inverter on the
+reset's net. The slave's own complement of the reset is left unloaded,
+because it is on the slave's worst setup path. Two NOR2 gates serve two
+outputs, and an AOI22 and two OAI22 gates, with the two pins of each input
+joined, serve the other three.
+
+The reset pin's path to the five ports is the block's one path from an input
+to an output. With 730 ps of input and of output delay it cannot meet one
+``axi_clk`` period, and it need not: as the reset rises the five registers
+are already low, so no output moves, and as it falls the first ``axi_clk``
+edge that samples it finds the master in reset too. It is timed as a
+multicycle path of two ``axi_clk`` periods for setup, with hold at the
+default edge, in ``constraints/louvar_cpr_eco3.func.sdc``, and the bench
+checks at every ``axi_clk`` edge after one that sampled the reset low that
+the five outputs are low.
+
+The AXI registers still take their reset values only at ``u + 2`` after a
+power-up, since a fix of their reset needs an asynchronous reset or a clock
+during the core reset, neither of which metal and the spares can give. The
+specification therefore asks for the first valid word at ``u + 3`` or later
+after a power-up (:doc:`interface`, section Resets).
+
+Spares left
+~~~~~~~~~~~
+
+ECO 2 takes 14 spares (2 flops and 12 gates) and ECO 3 six gates. The
+floorplan check on ECO 3's layout (``make eco3-check``) checks the taken ones
+as used, holds the rest to the rules of section Spare cells, and prints what
+is left:
 
 .. list-table::
    :header-rows: 1
@@ -569,12 +609,12 @@ rest to the rules of section Spare cells, and prints what is left:
      - left (tie cells aside)
    * - ``spare_c00``
      - AXI slave
-     - 5
-     - BUFx2, INVx2, 2 NAND2x1, OAI22x1, 2 SDFHx1
+     - 7
+     - BUFx2, 2 NAND2x1, 2 SDFHx1
    * - ``spare_c01``
      - AXI slave
-     - 4
-     - AO22x1, AOI22x1, INVx2, NAND2x1, 2 NOR2x1, OAI22x1, SDFHx1
+     - 8
+     - AO22x1, INVx2, NAND2x1, SDFHx1
    * - ``spare_c04``
      - quadrant unit
      - 2
@@ -596,6 +636,6 @@ rest to the rules of section Spare cells, and prints what is left:
      - 0
      - all 12 gates and 2 flops each
 
-The slave thus keeps 12 gates and 3 flops within reach, enough for one
-more register bit or a small decode change, but not for a second bit with
-its own read-back and core copy.
+The slave thus keeps 6 gates and 3 flops within reach, enough for a change
+of a register's reset value or a few gates of decode, but not for another
+register bit with its read-back.
