@@ -48,3 +48,20 @@ louvar_cpr_eco2,setup_slack_ns,0.007577
 louvar_cpr_eco2,synth_cells,11163
 louvar_cpr_eco2,timed_endpoints,22908
 louvar_cpr_eco2,wire_length_um,420748
+louvar_cpr_eco3,bench_lanes,5
+louvar_cpr_eco3,bench_latency_cycles,33
+louvar_cpr_eco3,bench_symbols_per_cycle,40
+louvar_cpr_eco3,cell_area_um2,3000.61
+louvar_cpr_eco3,core_area_um2,111578
+louvar_cpr_eco3,die_area_um2,113296
+louvar_cpr_eco3,excepted_endpoints,22
+louvar_cpr_eco3,exceptions,19
+louvar_cpr_eco3,full_rate,0
+louvar_cpr_eco3,hold_slack_ns,0.004423
+louvar_cpr_eco3,multicycles,3
+louvar_cpr_eco3,period_ns,0.666667
+louvar_cpr_eco3,power_mw,394.01
+louvar_cpr_eco3,setup_slack_ns,0.007577
+louvar_cpr_eco3,synth_cells,11204
+louvar_cpr_eco3,timed_endpoints,22908
+louvar_cpr_eco3,wire_length_um,420853
