@@ -28,15 +28,16 @@ without the clock gates' ``when`` condition on the falling ``CLK`` arc,
 as sign-off does, or the flops behind a clock gate lose their clock in
 shift mode.
 
-Release 2.1 (tag ``v2.1``, the design of commit 748e8e4) is the release
-to take: release 2.0's tile and top with ECO 2 made in metal on the top.
-One ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout ended
-SIGNOFF PASS at the tile and release 2.0's top, the ECO's sign-off on
-that build ended SIGNOFF PASS with ``--record`` and with ``--release``
-(Louvar-CPR ECO 2 record). Release 2.0 (tag ``v2.0``) has the same layout
-under revision 1, and release 1.2 (tag ``v1.2``) the same function
-without spares. The figures below are release 2.1's, from that run; where
-release 2.0's differ, the table says so.
+Release 2.2 (tag ``v2.2``, the design of commit b948114) is the release
+to take: release 2.0's tile and top with ECO 2 and ECO 3 made in metal on
+the top. One ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
+ended SIGNOFF PASS at the tile and at the top after ECO 3, with every own
+check passing, and the ECO's ``--release`` run on that build ended SIGNOFF
+PASS (Louvar-CPR ECO 3 record). Release 2.1 (tag ``v2.1``) and release
+2.0 (tag ``v2.0``) have the same tile and base layers under revisions 2
+and 1, and release 1.2 (tag ``v1.2``) the same function without spares.
+The figures below are release 2.2's, from that run; they equal release
+2.1's except where the table says.
 Section Open items lists what stands.
 
 Revisions
@@ -54,6 +55,8 @@ software can tell the releases apart before it relies on a response.
    1         1.2, 2.0  0x01042105    SLVERR, reads zero, the write is ignored
    2         2.1       0x02042105    SLVERR, reads zero, the write is ignored;
                                      ``FORMAT[1]`` is ``SLIP_OFF``
+   3         2.2       0x03042105    as revision 2; the AXI reset holds the five
+                                     handshake outputs low from power-up
    ========  ========  ============  ==============================================
 
 Revision 1 is release 1.1 with ECO 1 on the top (release 1.2), and release
@@ -70,10 +73,21 @@ Revision 2 (release 2.1) is release 2.0 with ECO 2 made in metal on the
 top: the bit ``SLIP_OFF`` in ``FORMAT[1]`` holds the pilot slip correction
 off, and the revision field reads 2. Its tile and every base layer of its
 top are release 2.0's, so a floorplan built for release 2.0 takes it
-unchanged. Take the top's GDS, netlist, SPEF, SDC and Liberty from the
-release 2.1 hand-off (``make handoff``, whose manifest names revision
-0x02), since its metal and its timing differ from release 2.0's.
+unchanged. Its top's views come from ``make handoff HANDOFF_RELEASE=2.1``
+(manifest revision 0x02), since its metal and its timing differ from
+release 2.0's.
 ``make handoff HANDOFF_RELEASE=2.0`` still hands off release 2.0's top.
+
+Revision 3 (release 2.2) is release 2.1 with ECO 3 made in metal on the
+top: ``s_axi_aresetn`` holds ``AWREADY``, ``WREADY``, ``BVALID``,
+``ARREADY`` and ``RVALID`` low from power-up and while ``axi_clk`` stands
+still, and the revision field reads 3. Its tile and base layers are again
+release 2.0's. Take the top's views from the release 2.2 hand-off
+(``make handoff``, whose manifest names revision 0x03, and whose
+functional SDC carries the reset-to-output path of section Port budgets).
+Check your reset sequence against the interface specification (section
+Resets), which now bounds an AXI reset that meets a core reset and the
+first valid word after a power-up.
 
 Driving ``SLIP_OFF``
 ~~~~~~~~~~~~~~~~~~~~
@@ -223,8 +237,8 @@ block from its netlist and SPEF rather than from these figures alone.
    ===========  ==========================  ==================  ==========================================
    clock        insertion delay (target)    skew (target)       run
    ===========  ==========================  ==================  ==========================================
-   ``clk``      501.5 ps (650 ps)           102.5 ps (120 ps)   release 2.1 run (commit 748e8e4)
-   ``axi_clk``  482.8 ps (765 ps)           17.9 ps (120 ps)    release 2.1 run (commit 748e8e4)
+   ``clk``      501.5 ps (650 ps)           102.5 ps (120 ps)   release 2.2 run (commit b948114)
+   ``axi_clk``  482.8 ps (765 ps)           17.9 ps (120 ps)    release 2.2 run (commit b948114)
    ===========  ==========================  ==================  ==========================================
 
 In test mode (``test_mode`` high) the AXI registers take ``clk`` in place
@@ -288,9 +302,9 @@ edge.
    ==================================  ===================  ===================  ===========================================
    level                               SS setup, hold       FF setup, hold       run
    ==================================  ===================  ===================  ===========================================
-   ``cpr_tile``                        +1.4 ps, +7.2 ps     +41.4 ps, +10.8 ps   release 2.1 run (commit 748e8e4)
-   ``louvar_cpr``                      +7.6 ps, +16.6 ps    +159.1 ps, +4.4 ps   release 2.1 run (commit 748e8e4)
-   tiles to tiles, flat, 3,252 paths   +134.7 ps, +76.8 ps  +346.3 ps, +22.6 ps  release 2.1 run, own checks
+   ``cpr_tile``                        +1.4 ps, +7.2 ps     +41.4 ps, +10.8 ps   release 2.2 run (commit b948114)
+   ``louvar_cpr``                      +7.6 ps, +16.6 ps    +159.1 ps, +4.4 ps   release 2.2 run (commit b948114)
+   tiles to tiles, flat, 3,252 paths   +134.7 ps, +76.8 ps  +346.3 ps, +22.6 ps  release 2.2 run, own checks
    ==================================  ===================  ===================  ===========================================
 
 Scan and test
@@ -304,7 +318,7 @@ top's own flops. One of chains 9 and 10, as placement falls, starts at the
 divider register behind a lockup latch. Every scan flop passes the
 complement of its input, so a chain of odd length inverts.
 
-.. table:: Scan chains, from the own checks of the release 2.1 run
+.. table:: Scan chains, from the own checks of the release 2.2 run
 
    ==================  ====================================================
    chains              flops
@@ -364,12 +378,12 @@ concentrated at one node.
    ========================  ======  ==========================  ==========================================
    level                     share   measured                    run
    ========================  ======  ==========================  ==========================================
-   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 2.1 run (commit 748e8e4)
+   ``cpr_tile``              1.0%    0.55%, fed at the top's M7  release 2.2 run (commit b948114)
                                      crossings over the tile
-   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.79%     release 2.1 run (commit 748e8e4)
+   ``louvar_cpr``, own grid  2.0%    1.43% (sign-off), 0.79%     release 2.2 run (commit b948114)
                                      (own check, each macro at
                                      its supply pins)
-   block                     3.0%    0.67% under the worst tile  release 2.1 run, own IR check
+   block                     3.0%    0.67% under the worst tile  release 2.2 run, own IR check
                                      (0.12% in the top, 0.55%
                                      in the tile)
    ========================  ======  ==========================  ==========================================
@@ -390,11 +404,11 @@ this.
    =================================  ==========================  ==========================================
    item                               value                       run
    =================================  ==========================  ==========================================
-   ``louvar_cpr``, whole block        394.0 mW                    release 2.1 run (commit 748e8e4)
-   the eight tiles and ten register   368.3 mW                    release 2.1 run (commit 748e8e4)
+   ``louvar_cpr``, whole block        394.0 mW                    release 2.2 run (commit b948114)
+   the eight tiles and ten register   368.3 mW                    release 2.2 run (commit b948114)
    files together
-   the top's own cells                25.7 mW                     release 2.1 run (commit 748e8e4)
-   ``cpr_tile``, sign-off workload    32.6 mW (leakage 0.13 mW)   release 2.1 run (commit 748e8e4)
+   the top's own cells                25.7 mW                     release 2.2 run (commit b948114)
+   ``cpr_tile``, sign-off workload    32.6 mW (leakage 0.13 mW)   release 2.2 run (commit b948114)
    =================================  ==========================  ==========================================
 
 Latency and parameters
@@ -405,9 +419,9 @@ Latency and parameters
    ==================================  ========================================  =============================================
    item                                value                                     run
    ==================================  ========================================  =============================================
-   ``LANES``                           5                                         release 2.1 run, bench ``workload``
-   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 2.1 run, bench ``workload``
-   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 2.1 run, bench ``workload``
+   ``LANES``                           5                                         release 2.2 run, bench ``workload``
+   symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 2.2 run, bench ``workload``
+   latency, input pins to output pins  33 cycles of ``clk``, fixed               release 2.2 run, bench ``workload``
    ``INFO`` register                   0x02042105 (revision 2, ``LANES`` 5,
                                        latency 33, pilot reach 4)
    ==================================  ========================================  =============================================
@@ -505,13 +519,17 @@ Open items
 * DRC runs on a sample of windows at each level.
 * Little room is left on release 2.0's tile setup at SS (+1.4 ps), since
   two of the tile's wrap slot registers are clocked about 20 ps late, and
-  on the top's hold at FF (+4.4 ps in shift in release 2.1).
+  on the top's hold at FF (+4.4 ps in shift in release 2.2).
 * The hand-off SPEF is the router's extraction, which reads about 10% more
   wire capacitance than sign-off's. The tile's Liberty views were written
   on it, so the two agree with each other; timed on it, the tile's shift
   setup at SS reads 10.5 ps off sign-off on a 2.5 ns path.
-* After ECO 2 the AXI slave has 12 spare gates and 3 spare flops left
+* After ECO 3 the AXI slave has 6 spare gates and 3 spare flops left
   beside it (plan, section Spares left).
+* After a power-up the AXI registers hold unknown values until ``u + 2``,
+  so the first valid word must wait (interface specification, section
+  Resets), and ``BRESP`` and ``RRESP`` are unknown until then, with both
+  valids low.
 
 ``signoff/pending`` holds the flow's rows with their figures and cause,
 and the README gives where the block stands.

@@ -550,6 +550,7 @@ The new gates are spares of the clusters beside each register:
   was;
 * a NOR2 and an inverter that gate the stored pilot's valid with the
   copy, on the two pins of the pair logic that read it.
+
 ``flow/eco2/edit.tcl`` finds each net by query on the released netlist and
 stops if a structure is not as expected.
 

@@ -19,7 +19,7 @@ slave's register ``u_axi.slip_off``, its read-back, the core copy
 twelfth run ``slip_off`` with its generated case). ``make eco2``
 synthesizes the patched RTL for sign-off's netlist checks, copies the
 top's filled database and changes it in one router session
-(``flow/eco2/edit.tcl`` and ``route.tcl``): the edit, then an incremental
+(``flow/eco2/edit.tcl`` and ``flow/common/eco_route.tcl``): the edit, then an incremental
 global route and detailed route of the touched nets. Its report
 (``eco_route/changes.txt``) reads, in part::
 

@@ -12,7 +12,9 @@ database (release 1.2). :doc:`release-2.0` lays both levels out again with
 spare cells and closes them, to SIGNOFF PASS at both levels in the release
 run of commit fe551f3, and :doc:`metal-trial` makes one change in metal
 alone on a copy of that top. :doc:`eco-2` makes release 2.1 from it in
-metal alone (``SLIP_OFF``, revision 2).
+metal alone (``SLIP_OFF``, revision 2), and :doc:`eco-3` makes release 2.2
+from release 2.1 in metal alone (the handshake outputs held low in the AXI
+reset, revision 3).
 ``signoff.csv`` holds the figures that the last whole sign-off run of
 each level recorded. Slacks are at SS with 5% OCV and 20 ps setup uncertainty (hold at SS and FF from
 the clock tree on). Placement and clock-tree figures use estimated wires;
@@ -212,5 +214,15 @@ that involve the SRAMs rest on their typical-only model and are estimates.
      - 0
      - +4.9
      - 0 (incremental route of the edit's 36 nets; 81 rewired)
+     - 0
+     - unchanged (3,001)
+   * - :doc:`eco-3`
+     - louvar_cpr (ECO 3)
+     - b948114
+     - detailed route
+     - +8.5
+     - 0
+     - +4.9
+     - 0 (incremental route of the edit's 23 nets; none other rewired)
      - 0
      - unchanged (3,001)
