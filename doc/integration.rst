@@ -36,8 +36,7 @@ check passing, and the ECO's ``--release`` run on that build ended SIGNOFF
 PASS (Louvar-CPR ECO 3 record). Release 2.1 (tag ``v2.1``) and release
 2.0 (tag ``v2.0``) have the same tile and base layers under revisions 2
 and 1, and release 1.2 (tag ``v1.2``) the same function without spares.
-The figures below are release 2.2's, from that run; they equal release
-2.1's except where the table says.
+The figures below are release 2.2's, from that run.
 Section Open items lists what stands.
 
 Revisions
@@ -303,9 +302,11 @@ edge.
    level                               SS setup, hold       FF setup, hold       run
    ==================================  ===================  ===================  ===========================================
    ``cpr_tile``                        +1.4 ps, +7.2 ps     +41.4 ps, +10.8 ps   release 2.2 run (commit b948114)
-   ``louvar_cpr``                      +7.6 ps, +16.6 ps    +159.1 ps, +4.4 ps   release 2.2 run (commit b948114)
+   ``louvar_cpr``                      +7.6 ps, +16.3 ps    +159.1 ps, +4.4 ps   release 2.2 run (commit b948114)
    tiles to tiles, flat, 3,252 paths   +134.7 ps, +76.8 ps  +346.3 ps, +22.6 ps  release 2.2 run, own checks
    ==================================  ===================  ===================  ===========================================
+
+Each figure is the worse of the functional and shift modes.
 
 Scan and test
 -------------
@@ -422,8 +423,9 @@ Latency and parameters
    ``LANES``                           5                                         release 2.2 run, bench ``workload``
    symbols a cycle                     40 (60 GBd at 1.5 GHz)                    release 2.2 run, bench ``workload``
    latency, input pins to output pins  33 cycles of ``clk``, fixed               release 2.2 run, bench ``workload``
-   ``INFO`` register                   0x02042105 (revision 2, ``LANES`` 5,
-                                       latency 33, pilot reach 4)
+   ``INFO`` register                   as the interface specification's
+                                       register table gives (Louvar-CPR
+                                       interface, section Registers)
    ==================================  ========================================  =============================================
 
 The latency has no stalls and no back pressure. A cycle without a valid
